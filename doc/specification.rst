@@ -1,0 +1,326 @@
+Solwezi-PRACH specification
+===========================
+
+Solwezi-PRACH detects PRACH preambles of the NR short format (139 subcarriers) received on eight
+antennas, and cancels each detected user before searching again, so that weaker users hidden
+behind strong ones are found too. It is one flat hard macro on ASAP7, clocked at 1.0 GHz, with
+nine SRAM macros. This document fixes the function and the numbers bit for bit. The ports,
+packets, reports and configuration fields are given in the interface specification.
+
+The reference model (``model/``) follows this document exactly, and the RTL is compared with it
+beat for beat.
+
+Overview
+--------
+
+An occasion is one sample packet: the 139-subcarrier spectrum of each of the eight antennas.
+Samples are written into the capture set of four SRAMs. When the last beat is accepted, the
+capture set and the process set swap, and the new process set is searched:
+
+1. For every configured root (up to four) and every antenna, the lane multiplies the residual
+   spectrum by the conjugate root spectrum, takes a 256-point inverse FFT and forms the power of
+   each delay bin.
+2. The combiner adds the eight antennas' powers into the power-delay profile (PDP) of the root,
+   and forms its mean.
+3. The peak picker finds the largest bin of each cyclic-shift window and detects a preamble
+   where it exceeds both the scaled mean and the power floor.
+4. Detections not reported before in the occasion are reported. The two strongest detections
+   not yet cancelled form the cancel list.
+5. The canceller estimates each listed user's complex gain on every antenna and subtracts the
+   user from the residual in place. The search then starts again.
+
+The occasion ends when a search leaves the cancel list empty or the pass limit is reached. A
+closing report follows the occasion's detection reports.
+
+Numbers
+-------
+
+Conventions
+~~~~~~~~~~~
+
+Every value is a two's-complement integer unless said otherwise. ``>>`` is an arithmetic shift
+right, which rounds towards minus infinity. Two rounding operations are used:
+
+- ``rnd15(v) = (v + 2**14) >> 15``, round to nearest with ties up, after a Q1.15 product.
+- ``half(v) = (v + 1) >> 1``, round to nearest with ties up, for the IFFT's scaling by one half.
+
+A complex product ``a * b`` is always formed from four real products whose sums are rounded
+once::
+
+    re = rnd15(a.re * b.re - a.im * b.im)
+    im = rnd15(a.re * b.im + a.im * b.re)
+
+and the product with a conjugate, ``a * conj(b)``::
+
+    re = rnd15(a.re * b.re + a.im * b.im)
+    im = rnd15(a.im * b.re - a.re * b.im)
+
+Tables round to nearest with ties away from zero: ``rha(x) = sign(x) * floor(|x| + 0.5)``.
+
+Tables
+~~~~~~
+
+The phasor table of the root spectra has 139 entries, for m = 0 to 138::
+
+    E(m).re = rha(32767 * cos(2 pi m / 139))
+    E(m).im = rha(-32767 * sin(2 pi m / 139))
+
+Entries 70 to 138 are the conjugates of entries 69 down to 1, ``E(139 - m) = conj(E(m))``, and
+are built that way so that floating-point error cannot break the symmetry.
+
+The 256-entry twiddle table, for m = 0 to 255, is built from its first quadrant::
+
+    T(m).re = rha(32767 * cos(2 pi m / 256))        m = 0 to 64
+    T(m).im = rha(32767 * sin(2 pi m / 256))
+    T(128 - m) = (-T(m).re, T(m).im)                 m = 0 to 63
+    T(256 - m) = conj(T(m))                          m = 1 to 127
+
+so that T(m) = exp(+j 2 pi m / 256). The delay ramp uses its conjugate, ``W(m) = conj(T(m))``,
+which is exp(-j 2 pi m / 256).
+
+All table entries lie within +-32767.
+
+Root spectrum
+~~~~~~~~~~~~~
+
+For a root u (1 to 138), let ``v = u^-1 mod 139`` and, for subcarrier k = 0 to 138::
+
+    i_u(k) = 70 * (v * k * k + k) mod 139
+
+The root spectrum, up to a constant that the gain estimate absorbs, is
+``X_u(k) = conj(E(i_u(k)))``, and the lane multiplies by its conjugate ``C_u(k) = E(i_u(k))``.
+Here 70 is the inverse of 2 modulo 139. The index follows from the 139-point DFT of the NR
+sequence ``x_u(n) = exp(-j pi u n (n + 1) / 139)``, which for the prime length equals a constant
+times ``conj(x_u(v k))``. The model's unit test compares the table spectrum with a DFT of the
+time-domain sequence.
+
+Conjugate multiply
+~~~~~~~~~~~~~~~~~~
+
+The lane's input for subcarrier k of antenna a, with R_a(k) the residual (16-bit I and Q), is::
+
+    Z(k) = R_a(k) * C_u(k)        k = 0 to 138   (complex product, rounded as above)
+    Z(k) = 0                      k = 139 to 255
+
+Z has 17-bit components. ``|re| <= (2 * 32768 * 32767 + 2**14) >> 15 = 65534``, so no overflow
+can occur.
+
+Inverse FFT
+~~~~~~~~~~~
+
+The 256-point inverse FFT is a radix-2^2 decimation-in-time transform on bit-reversed input,
+with natural-order output, scaled by one half at each of its eight radix-2 stages. It is defined
+here on an array ``a[0..255]`` of complex values with 17-bit components. The lane's streaming
+pipeline gives exactly the same numbers.
+
+The input is ``a[n] = Z(bitrev8(n))``, where bitrev8 reverses the 8 bits of n. The transform has
+four radix-2^2 stages p = 0 to 3, with ``h = 4**p``. For each block of 4h elements starting at a
+multiple b of 4h, and each j = 0 to h - 1, with ``m = j * 64 / h``::
+
+    x0 = a[b + j]
+    x1 = a[b + j + h]
+    x2 = a[b + j + 2h]
+    x3 = a[b + j + 3h]
+
+    if p >= 1:                        twiddles, also where m = 0
+        x1 = x1 * T(2m)
+        x2 = x2 * T(m)
+        x3 = x3 * T(3m)
+
+    y0 = half(x0 + x1)                first radix-2 stage, span h
+    y1 = half(x0 - x1)
+    y2 = half(x2 + x3)
+    y3 = half(x2 - x3)
+
+    y3 = (-y3.im, y3.re)              multiply by +j, exact
+
+    a[b + j]      = half(y0 + y2)     second radix-2 stage, span 2h
+    a[b + j + h]  = half(y1 + y3)
+    a[b + j + 2h] = half(y0 - y2)
+    a[b + j + 3h] = half(y1 - y3)
+
+``half`` applies to each component. After stage 3, ``a[n]`` is the output for delay bin n, which
+equals ``(1/256) sum_k Z(k) exp(+j 2 pi k n / 256)`` up to rounding.
+
+Every value stays within 17 bits. A butterfly with halving never yields a magnitude above the
+larger of its inputs' magnitudes plus rounding, and a twiddle product never grows the magnitude.
+The input magnitude is at most 46341, so the components stay below 46400 through the whole
+transform. The model checks this bound on every value.
+
+Power
+~~~~~
+
+The power of bin n is ``P(n) = a[n].re**2 + a[n].im**2``, unsigned 32 bits. It cannot overflow,
+since the magnitude bound gives ``P < 2 * 46400**2 < 2**32``.
+
+Power-delay profile and mean
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each root the combiner forms::
+
+    PDP(n) = P_0(n)                                   antenna 0
+    PDP(n) = min(PDP(n) + P_a(n), 2**32 - 1)          antennas 1 to 7, in order
+
+The profile sum ``S`` adds the 256 final values in bin order, saturating at 2**32 - 1 after every
+addition, and the mean is ``mean = S >> 8``. The detection threshold is
+``thr = (mean * scale) >> 8``, where scale is the configuration's Q8.8 threshold scale (16 bits,
+unsigned). thr is below 2**32.
+
+Cyclic-shift windows
+~~~~~~~~~~~~~~~~~~~~
+
+The NR preamble v of a root is ``x_u((n + v * Ncs) mod 139)``, an advance of v * Ncs samples. A
+user of preamble v with delay t (0 <= t < Ncs samples) therefore peaks at sample
+``(t - v * Ncs) mod 139``. A root has ``nwin = floor(139 / Ncs)`` windows, or one when Ncs is 0.
+
+Bin n lies at ``139 * n / 256`` samples. In units of 1/256 sample, let ``q = 139 * n`` and
+``N = 256 * Ncs``. Bin n belongs to window v with in-window delay T as follows:
+
+- Ncs = 0: v = 0 and T = q, for every bin.
+- q < N: v = 0 and T = q.
+- Otherwise, with ``x = 35584 - q``: ``v = ceil(x / N)`` and ``T = v * N - x``. Where
+  ``v >= nwin`` the bin lies in no window.
+
+Each window is a run of consecutive bins. In bin order the windows are 0, then the bins of no
+window, then nwin - 1 down to 1. For example, with Ncs = 13, window 0 is bins 0 to 23 and window
+1 is bins 233 to 255.
+
+The reported timing advance is T, in units of 1/256 of the preamble's sample period.
+
+Peaks and detection
+~~~~~~~~~~~~~~~~~~~
+
+Each window's maximum M is the largest PDP value among its bins, and its bin d is the lowest bin
+that holds M.
+
+A window's maximum is rejected when one of the bins d - 2, d - 1, d + 1 and d + 2 (modulo 256)
+lies outside the window and holds a PDP value strictly larger than M. Such a maximum is the main
+lobe of a stronger peak next to the window's edge. A zero-padded transform of 139 subcarriers
+puts up to a third of a peak's power into the neighbouring bin, so without this rule one user
+near a window edge is reported twice and cancelled twice. With Ncs = 0 no maximum is rejected.
+
+A window that is not rejected detects when ``M > thr`` and ``M > floor``, both unsigned
+comparisons, with floor the configuration's 32-bit power floor.
+
+The preamble index is ``r * nwin + v``, where r is the root's slot (0 to 3) in the
+configuration. Windows whose index would exceed 63 are ignored, and never report, list or count.
+
+Detections, reports and the cancel list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Within an occasion, searches are numbered s = 0, 1, 2, 3. A search visits the root slots in
+order. Within a root the windows are decided in descending window number, nwin - 1 first and
+window 0 last (window 0 needs the last bins of the profile for its rejection test). This is the
+order of detections.
+
+- A detection whose preamble index has not been reported in the occasion gives a report beat,
+  with its index, timing advance T, power M and search number s. An index is reported once per
+  occasion at most.
+- The cancel list of a search holds the two detections with the largest M among those whose
+  index has not been cancelled in the occasion, whether reported before or not. Of equal powers
+  the earlier detection ranks first.
+
+After search s, if ``s < pass limit`` and the cancel list is not empty, the listed users are
+cancelled (their indices are marked cancelled) and search s + 1 follows. Otherwise the occasion
+ends, and the closing beat reports the number of cancel passes run, which equals s.
+
+Canceller
+~~~~~~~~~
+
+For listed user j, with root u_j and peak bin d_j, the reference is, for k = 0 to 138::
+
+    ref_j(k) = X_u(k) * W((k * d_j) mod 256)
+
+a complex product rounded as above, with 17-bit components (the product can round to 32768).
+The peak's own bin delay is used, because rounding it to the 139-sample grid would leave up to
+half a sample of error and much of the user in the residual.
+
+The canceller works through SRAMs 0 to 3 (antenna pairs) in turn. For each antenna a of the pair
+and each listed user j, it first estimates the gain from the residual as it stands::
+
+    p(k)   = R_a(k) * conj(ref_j(k))               k = 0 to 138
+    acc    = sum of p(k) over k                    exact, 26 bits
+    g(a,j) = (acc * 7544 + 2**19) >> 20             each component, 18 bits
+
+7544 is round(2**20 / 139), so g is the mean of p, and equals the user's complex gain in Q1.15
+up to rounding. The accumulator cannot overflow (|p| <= 65536, 139 terms), so the 32-bit
+saturation of sums never acts on it. Both users' gains come from the residual of the search that
+found them.
+
+It then subtracts both users from both antennas of every word k = 0 to 138::
+
+    s_j(k)  = g(a,j) * ref_j(k)                    complex product, rounded as above
+    R_a'(k) = sat16(R_a(k) - s_0(k) - s_1(k))      each component
+
+where sat16 clamps to -32768 and 32767, and s_1 is zero when the list holds one user. Words 139
+to 255 are not touched.
+
+Occasion processing
+-------------------
+
+Sets and swap
+~~~~~~~~~~~~~
+
+The eight bank SRAMs form set A and set B, each of four SRAMs, one per antenna pair. Word k of
+SRAM p holds subcarrier k of antennas 2p (low 32 bits) and 2p + 1 (high 32 bits), each as
+{Q, I} with I in the low 16 bits. One set captures while the other is processed.
+
+The capture set accepts a sample packet's last beat only while the processor is idle. The sets
+swap on the next edge, which also latches the configuration in force with the new process set,
+and processing starts on the edge after that. For an occasion whose last beat transfers on edge
+T and whose closing beat transfers on edge C:
+
+- the report latency is C - T cycles;
+- the processing time is C - T - 2 cycles.
+
+Order of work
+~~~~~~~~~~~~~
+
+A search streams the antennas of each root through the lane in the order root slot 0 to
+root count - 1, antenna 0 to 7, one transform of 256 bins each. Subcarriers are read in
+bit-reversed order, so words 139 to 255 of an SRAM are never needed and enter the lane as zeros.
+
+The combiner writes antenna 0 of each root into the PDP and adds antennas 1 to 7 in place. The
+peak picker reads root r's profile while antenna 0 of root r + 1 is written, and picks the last
+root after the lane has drained. The read leads the write, since the picker takes one word a
+cycle and the combiner writes one word every two cycles.
+
+After a search with a non-empty cancel list and passes left, the canceller estimates and
+subtracts on SRAM 0, then SRAMs 1 to 3. The next search starts as soon as SRAM 0 is done, and
+the lane reads SRAM p only once the canceller has released it.
+
+Throughput
+~~~~~~~~~~
+
+With the one lane, an occasion of eight antennas, four roots and three cancel passes is budgeted
+as follows:
+
+====================================================  ========
+step                                                  cycles
+====================================================  ========
+one search, 4 roots x 8 antennas x 256                8,192
+lane and combiner drain at the end of a search        about 280
+peak pick of the last root                            about 135
+canceller on SRAM 0 before the next search            about 430
+three searches with cancellation (3 x 9,040)          about 27,110
+final search without cancellation                     about 8,610
+occasion, from processing start to the closing beat   about 35,730
+====================================================  ========
+
+The specification's bound is 36,000 cycles, so the pass overhead beyond the 8,192 streaming
+cycles must stay under about 900 cycles. The report latency bound is 40,000 cycles, which the
+swap rule keeps at the processing time plus two cycles, whatever the source's rate.
+
+Memories
+--------
+
+Every SRAM has one owner in each cycle. Ingest owns the capture set. In the process set, the
+lane reads SRAM p only while antennas 2p and 2p + 1 are searched, and the canceller owns every
+other SRAM of the set. An assertion checks that no SRAM has two requesters in one cycle.
+
+The PDP is a two-port register file of 128 words of 64 bits, with its read and write clocks both
+on ``clk``. Word w holds bin 2w in bits 31:0 and bin 2w + 1 in bits 63:32. A read and a write of
+the same word in one cycle return the old word. The design never relies on that case.
+
+Every SRAM input comes from a register, and every SRAM output goes straight into a register. A
+bank read issued in cycle t returns its word in cycle t + 3.
