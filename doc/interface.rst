@@ -45,8 +45,9 @@ Reset
   the first beat can transfer on edge E + 3. ``m_axis_tvalid`` stays 0 until an occasion
   reports.
 
-A reset discards the occasion in process and the one being captured, the configuration (which
-returns to its defaults), the error flags and the occasion number. No report is sent for a
+A reset discards the occasion in process and the one being captured, the report beats still in
+the FIFO, the configuration (which returns to its defaults), the error flags and the occasion
+number. No report is sent for a
 discarded occasion.
 
 Sample packets
@@ -65,8 +66,9 @@ bits     field
 63:48    Q of antenna 2p + 1
 =======  ==========================================
 
-``s_axis_tready`` is 1 for every beat except the 556th, which waits until the processor is idle,
-and except for one cycle after a packet's last beat. A packet that ends early (``tlast`` before
+``s_axis_tready`` is 1 for every beat except two. The 556th beat of a sample packet waits until
+the processor is idle, whether or not it carries ``tlast``. ``s_axis_tready`` is also 0 for one
+cycle after the last beat of any packet. A packet that ends early (``tlast`` before
 beat 556), or whose 556th beat has no ``tlast``, is dropped: the block discards beats up to and
 including the next ``tlast``, raises the sample error flag, and starts no occasion.
 

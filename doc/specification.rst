@@ -173,17 +173,20 @@ The NR preamble v of a root is ``x_u((n + v * Ncs) mod 139)``, an advance of v *
 user of preamble v with delay t (0 <= t < Ncs samples) therefore peaks at sample
 ``(t - v * Ncs) mod 139``. A root has ``nwin = floor(139 / Ncs)`` windows, or one when Ncs is 0.
 
-Bin n lies at ``139 * n / 256`` samples. In units of 1/256 sample, let ``q = 139 * n`` and
-``N = 256 * Ncs``. Bin n belongs to window v with in-window delay T as follows:
+Bin n lies at ``139 * n / 256`` samples. A user at the start of its window can peak up to half a
+bin early, so a bin is assigned by the position half a bin above its own. In units of 1/256
+sample, let ``q = 139 * n``, ``p = q + 70`` and ``N = 256 * Ncs``. Bin n belongs to window v with
+in-window delay T as follows:
 
 - Ncs = 0: v = 0 and T = q, for every bin.
-- q < N: v = 0 and T = q.
-- Otherwise, with ``x = 35584 - q``: ``v = ceil(x / N)`` and ``T = v * N - x``. Where
-  ``v >= nwin`` the bin lies in no window.
+- p < N: v = 0 and T = q.
+- Otherwise, with ``x = 35584 - p``: ``v = ceil(x / N)`` and ``T = max(0, q - 35584 + v * N)``.
+  Where ``v >= nwin`` the bin lies in no window.
 
 Each window is a run of consecutive bins. In bin order the windows are 0, then the bins of no
 window, then nwin - 1 down to 1. For example, with Ncs = 13, window 0 is bins 0 to 23 and window
-1 is bins 233 to 255.
+1 is bins 232 to 255. Without the half-bin offset, a user of preamble v with no delay would peak
+in the last bin of window v + 1 for most v.
 
 The reported timing advance is T, in units of 1/256 of the preamble's sample period.
 
@@ -324,3 +327,28 @@ the same word in one cycle return the old word. The design never relies on that 
 
 Every SRAM input comes from a register, and every SRAM output goes straight into a register. A
 bank read issued in cycle t returns its word in cycle t + 3.
+
+Clocking, reset and test
+------------------------
+
+The block has one clock, ``clk``, at 1.0 GHz in functional mode and 100 MHz in scan shift. Both
+SRAM types are clocked by it, and no path needs a multicycle or false-path exception.
+
+Clock gates are the kit's integrated clock gate behind the ``prach_clock_gate`` wrapper, at most
+two levels deep: one per unit, and one per IFFT stage pair or multiplier pipeline below it. The
+wrapper's test enable is ``scan_en``, and it holds the gate open while the internal reset is
+active, so that a synchronous reset reaches every register behind a closed gate. At idle the
+lane, canceller, combiner and peak picker clocks are stopped and every SRAM's enable is low.
+
+``rst_n`` is registered once, and the internal reset is a second register, so that no path runs
+from the ``rst_n`` port to logic or to an output. The two handshake outputs are cleared by the
+edge that samples ``rst_n`` low. The minimum reset length is four cycles, which covers the two
+register stages and the clock gates' opening.
+
+Every flip-flop is replaced by a scan flip-flop after the floorplan, and the flip-flops are
+stitched into 16 chains by location after a first global placement. In scan shift ``scan_en`` is
+1 and ``rst_n`` is held high.
+
+SRAM inputs come straight from registers, and SRAM outputs go straight into registers. The bank
+macros need 50 ps of hold at their inputs, which is met by tapping their clock pins 30 to 40 ps
+earlier than the registers that launch into them, inside the 80 ps skew budget.

@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases through it. Each fault
+found is listed below with its fix and the test or run that covers it. Rows D1 and D2 come from a
+second reading of the plan, after the specification had been written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Root 2: the spectrum built as the conjugated sequence of root u^-1 puts a user at shift 0
+       and no delay at bin 192 instead of bin 0, about 2.7 windows away at Ncs = 13.
+     - high
+     - Spectrum index i_u(k) = 70 (u^-1 k^2 + k) mod 139 (specification, Root spectrum).
+       Preambles in the scenario generator come from the time-domain sequence and a DFT.
+     - Model test of the table spectrum against a DFT for roots 1, 2, 25 and 138; bench run
+       ``roots``.
+   * - R2
+     - A user at 69.23 samples rounded to the 139-sample grid leaves 92.5% of its power in the
+       residual, and a false preamble in the neighbouring window.
+     - high
+     - The reference uses the peak's own bin d with the ramp W(k d mod 256).
+     - Model test sweeping fractional delays against a residual bound; bench run ``cancel``.
+   * - R3
+     - Back-to-back occasions: the second occasion's closing report leaves 70,905 cycles after its
+       last beat, against 40,000.
+     - high
+     - The capture set takes a last beat only while the processor is idle, so the latency is the
+       processing time plus two cycles.
+     - Bench runs ``workload`` and ``overrun`` print ``report_latency_cycles``; a locked goal
+       bounds it.
+   * - R4
+     - With two lanes the lanes reach SRAM 1 while the canceller is still subtracting there.
+     - high
+     - The lane reads SRAM p only once the canceller has released it. The built design has one
+       lane.
+     - Ownership assertion in the banks, active in every bench run. A run with two lanes is not
+       made, since two lanes are not built.
+   * - R5
+     - Three strong users, two cancelled: the third is "already reported", so it never enters the
+       cancel list and hides a weaker user for the rest of the occasion.
+     - high
+     - The cancel list takes the strongest detections not yet cancelled, reported or not. Reports
+       are deduplicated separately.
+     - Model test of the masked-user scene; bench run ``cancel``.
+   * - R6
+     - A clock gate whose enable resets to 0 stays shut through reset, so a register behind it
+       keeps its power-up value and the report FIFO can push beats with no occasion.
+     - high
+     - The clock gate wrapper holds the gate open while the internal reset is active.
+     - Sign-off's gate-level runs from random and all-ones starts, and the four-state run in which
+       no control output is unknown after reset.
+   * - R7
+     - At FF a scan flop launching into an SRAM input misses the macro's 50 ps hold by 4 to 15 ps,
+       and a later SRAM clock makes it worse.
+     - high
+     - SRAM clock pins are tapped 30 to 40 ps before their launching registers.
+     - Clock-tree report of each SRAM clock pin against its launching registers, and sign-off
+       hold at FF (not yet run: the layout has not reached the clock tree).
+   * - R8
+     - A 10 um channel between the two SRAMs of a pair, with halos on both sides, leaves no rows
+       for the pair's muxes and registers.
+     - high
+     - No halo on the pin side, at least 14 um of rows in each pair channel.
+     - The floorplan check in CI, and the placed picture.
+   * - R9
+     - A combinational path from ``rst_n`` to ``m_axis_tvalid`` has 70 ps against 75 to 118 ps
+       of cells, and a registered ``s_axis_tready`` without it loses a beat at reset.
+     - medium
+     - ``rst_n`` is registered, the internal reset follows a cycle later, and both handshake
+       outputs are registers cleared by the edge that samples ``rst_n`` low.
+     - Bench run ``reset``: reset mid-packet, mid-processing and with reports waiting, at the
+       minimum length, and a beat offered in the first cycle after reset.
+   * - R10
+     - Ncs = 15: a stronger user at bin 54 wins the pair compare and window 2 loses its own peak
+       at bin 55.
+     - medium
+     - Where a window boundary falls inside a PDP word, each bin goes to its own window.
+     - Bench run ``ncs``; the peak picker's unit test.
+   * - R11
+     - Ncs = 8 with four roots: window 13 of slot 3 is index 64 and wraps to 0. Ncs = 0 gives
+       windows of zero width.
+     - medium
+     - Ncs takes only the NR values, a root has floor(139 / Ncs) windows or one for Ncs = 0, and
+       windows past index 63 are ignored.
+     - Bench runs ``ncs`` and ``malformed`` (an illegal Ncs).
+   * - D1
+     - NR preamble v is an advance of v Ncs samples, so a user of preamble 1 with no delay peaks
+       at sample 126 (Ncs = 13). Windows counted up in delay report it as preamble 9, and with a
+       delay of 5 samples it falls outside every window.
+     - high
+     - Window v starts at (-v Ncs) mod 139 and the timing advance is measured from there
+       (specification, Cyclic-shift windows). The scenario generator applies the NR shift
+       literally.
+     - Model tests of the window mapping; bench runs ``roots`` and ``ncs``.
+   * - D2
+     - A strong user near zero delay also puts a third of its power into the last bin of the
+       neighbouring window, 47 times the mean. It is reported twice, both entries are cancelled
+       from the same residual, and a third of its power stays behind.
+     - high
+     - A window maximum is rejected when a bin within two of it, outside the window, holds more
+       power (specification, Peaks and detection).
+     - Model test of the neighbour-window case; bench run ``cancel``.
