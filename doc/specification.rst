@@ -340,9 +340,9 @@ wrapper's test enable is ``scan_en``, and it holds the gate open while the inter
 active, so that a synchronous reset reaches every register behind a closed gate. At idle the
 lane, canceller, combiner and peak picker clocks are stopped and every SRAM's enable is low.
 
-``rst_n`` is registered once, and the internal reset is a second register, so that no path runs
-from the ``rst_n`` port to logic or to an output. The two handshake outputs are cleared by the
-edge that samples ``rst_n`` low. The minimum reset length is four cycles, which covers the two
+``rst_n`` is registered once, and the internal reset is a second register. The port drives only
+that first register and the two handshake output registers, which it clears on the edge that
+samples it low, so no combinational path runs from ``rst_n`` to an output. The minimum reset length is four cycles, which covers the two
 register stages and the clock gates' opening.
 
 Every flip-flop is replaced by a scan flip-flop after the floorplan, and the flip-flops are

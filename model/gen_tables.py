@@ -28,16 +28,19 @@ def complex_rom(name, sentence, entries):
 
 
 def inverse_rom():
+    entries = [inverse139(value) if 0 < value < SUBCARRIERS else 0 for value in range(256)]
     lines = [BANNER, "// Inverse modulo 139 of the root index.\n",
              "module prach_rom_inverse (\n",
              "  input  logic [7:0] value,\n",
              "  output logic [7:0] inverse\n",
              ");\n\n",
-             "  always_comb begin\n",
-             "    case (value)\n"]
-    for value in range(1, SUBCARRIERS):
-        lines.append(f"      8'd{value}: inverse = 8'd{inverse139(value)};\n")
-    lines += ["      default: inverse = '0;\n", "    endcase\n", "  end\n\n", "endmodule\n"]
+             "  // A constant table rather than a case statement: only the configured roots are ever\n",
+             "  // looked up, and a branch per entry could never be covered by tests.\n",
+             "  localparam logic [2047:0] TABLE = {\n"]
+    for value in range(255, -1, -1):
+        separator = "," if value else ""
+        lines.append(f"    8'd{entries[value]}{separator}  // {value}\n")
+    lines += ["  };\n\n", "  assign inverse = TABLE[value * 8 +: 8];\n\n", "endmodule\n"]
     return "".join(lines)
 
 
