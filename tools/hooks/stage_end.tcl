@@ -1,0 +1,7 @@
+# A stage ends on the layout tool's checks of what it has built so far. Supply pins reach the
+# rails only once the cells are legal, and slack and limits wait for the clock tree.
+set checks [dict create \
+  2_1_floorplan {clocked} 2_2_macros {clocked} 2_3_pins {clocked} \
+  2_4_pdn {power_grid clocked} 2_5_scan {power_grid clocked} \
+  3_1_gplace {clocked} 3_2_scan_chains {clocked timed} 3_3_dplace {placement power_grid clocked timed}]
+check_run [dict get $checks $::stage]
