@@ -1,0 +1,46 @@
+# PLATFORM
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+
+TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
+SC_LEFS = $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
+MACRO_LEFS = $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeregfile_128x64.lef
+
+# Liberty at SS (0.63 V, 100 C), RVT first, then LVT
+VTS = RVT LVT
+corner_libs = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS = $(call corner_libs,SS)
+FAST_LIBS = $(call corner_libs,FF)
+MACRO_LIBS = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+
+# Cells without a scan twin stay out, so that every flop can become an SDFH after the floorplan.
+# The smallest (xp) sizes stay out as in the platform, to ease pin access.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* SDF*
+
+# Layout repairs may resize scan flops but add no flop, latch or clock gate.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* ICG*
+
+SITE = asap7sc7p5t
+TAP_CELL = TAPCELL_ASAP7_75t_R
+
+# SYNTHESIS
+SYNTH_EFFORT = high
+SYNTH_SDC = constraints/func.sdc
+
+# FLOORPLAN, MACROS, PINS AND GRID: see flow/floorplan.toml
+
+# PLACEMENT
+PLACE_DENSITY = 0.60
+# Slack in ps that timing repair keeps in hand before the clock tree
+PLACE_SETUP_MARGIN = 20
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M7
+
+# SCAN
+SCAN_CHAINS = 16

@@ -1,0 +1,28 @@
+include = "signoff/prach.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/prach/1_synth.v"
+def = "build/prach/6_final.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains are stitched after global placement"
