@@ -1,0 +1,238 @@
+// Noncoherent sum of the antennas' delay powers into the power-delay profile, and its mean.
+module prach_combiner (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        search_start,
+  input  logic        lane_valid,
+  input  logic [7:0]  lane_bin,
+  input  logic [31:0] lane_power,
+  output logic        lane_hold,
+  output logic        root_ready,
+  output logic [1:0]  root_slot,
+  output logic [23:0] root_mean,
+  input  logic [6:0]  pick_word,
+  input  logic        pick_active,
+  input  logic        peak_rd_req,
+  input  logic [6:0]  peak_rd_addr,
+  output logic [63:0] peak_rd_data,
+  output logic        idle
+);
+
+  logic        gated_clk;
+  logic        valid_1;
+  logic        valid_2;
+  logic        valid_3;     // the register file's input registers hold a write
+  logic        pick_owed;   // the profile written last has not been taken by the peak picker yet
+
+  // CLOCK GATE
+  prach_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (lane_valid | search_start | valid_1 | valid_2 | valid_3 | root_ready
+                 | pick_owed | pick_active | lane_hold),
+    .test_enable(scan_en),
+    .reset      (rst),
+    .gated_clk  (gated_clk)
+  );
+
+  // POSITION IN THE SEARCH
+  logic [7:0] bin;        // next bin expected from the lane
+  logic [2:0] antenna;
+  logic [1:0] slot;
+  logic       last_bin;
+
+  assign last_bin = bin == 8'd255;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst | search_start) begin
+      bin <= '0;
+      antenna <= '0;
+      slot <= '0;
+    end else if (lane_valid) begin
+      bin <= bin + 8'd1;
+      if (last_bin) begin
+        antenna <= antenna + 3'd1;
+        if (antenna == 3'd7) begin
+          slot <= slot + 2'd1;
+        end
+      end
+    end
+  end
+
+  // PROFILE READS
+  // The odd bin of word w reads word w + 1 for the next pair, so that the stored word waits in
+  // the read register. Antenna 0 reads nothing, because it writes the profile afresh.
+  logic       prefetch;
+  logic [6:0] prefetch_word;
+
+  assign prefetch = lane_valid & bin[0] & (last_bin ? antenna != 3'd7 : antenna != 3'd0);
+  assign prefetch_word = bin[7:1] + 7'd1;
+
+  // DELAY STAGES
+  // Powers are delayed by two cycles, which places both bins of word w between the arrival of
+  // word w from the register file and that of word w + 1.
+  logic        odd_1;
+  logic        first_1;
+  logic        last_1;
+  logic        fresh_1;
+  logic        final_1;
+  logic [31:0] power_1;
+  logic        odd_2;
+  logic        first_2;
+  logic        last_2;
+  logic        fresh_2;
+  logic        final_2;
+  logic [31:0] power_2;
+  logic [31:0] held_power;   // latest combined bin
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
+    end else begin
+      valid_1 <= lane_valid;
+      valid_2 <= valid_1;
+      valid_3 <= valid_2;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (lane_valid) begin
+      odd_1 <= bin[0];
+      first_1 <= bin == 8'd0;
+      last_1 <= last_bin;
+      fresh_1 <= antenna == 3'd0;
+      final_1 <= antenna == 3'd7;
+      power_1 <= lane_power;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (valid_1) begin
+      odd_2 <= odd_1;
+      first_2 <= first_1;
+      last_2 <= last_1;
+      fresh_2 <= fresh_1;
+      final_2 <= final_1;
+      power_2 <= power_1;
+    end
+  end
+
+  // SATURATING ADD
+  logic [63:0] stored_word;
+  logic [31:0] stored;
+  logic [32:0] total;
+  logic [31:0] combined;
+  logic        write_enable;
+  logic [6:0]  write_word;
+
+  assign stored = odd_2 ? stored_word[63:32] : stored_word[31:0];
+  assign total = {1'b0, stored} + {1'b0, power_2};
+  assign combined = fresh_2 ? power_2 : (total[32] ? '1 : total[31:0]);
+  assign write_enable = valid_2 & odd_2;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst | search_start) begin
+      write_word <= '0;
+    end else if (write_enable) begin
+      write_word <= write_word + 7'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (valid_2) begin
+      held_power <= combined;
+    end
+  end
+
+  // PROFILE MEMORY
+  prach_pdp_ram u_pdp (
+    .clk          (gated_clk),
+    .rst          (rst),
+    .read_enable  (prefetch | peak_rd_req),
+    .read_address (prefetch ? prefetch_word : peak_rd_addr),
+    .read_data    (stored_word),
+    .write_enable (write_enable),
+    .write_address(write_word),
+    .write_data   ({combined, held_power})
+  );
+
+  assign peak_rd_data = stored_word;
+
+  // PROFILE SUM AND MEAN
+  // Every value is unsigned, so saturating once per bin gives the same sum as saturating after
+  // every addition.
+  logic [31:0] profile_sum;
+  logic [32:0] sum_next;
+
+  assign sum_next = {1'b0, profile_sum} + {1'b0, combined};
+
+  always_ff @(posedge gated_clk) begin
+    if (valid_2 & final_2) begin
+      if (first_2) begin
+        profile_sum <= combined;
+      end else begin
+        profile_sum <= sum_next[32] ? '1 : sum_next[31:0];
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      root_ready <= 1'b0;
+    end else begin
+      root_ready <= valid_2 & final_2 & last_2;
+    end
+  end
+
+  // The slot counter has already moved on to the next root.
+  always_ff @(posedge gated_clk) begin
+    if (valid_2 & final_2 & last_2) begin
+      root_slot <= slot - 2'd1;
+    end
+  end
+
+  assign root_mean = profile_sum[31:8];
+
+  // LANE HOLD
+  // Antenna 0 of the next root must not overwrite a word that the peak picker has not taken.
+  // The hold is registered, so it is raised one bin early: it looks at the odd bin of the word
+  // that the next lane output or the one after it belongs to.
+  logic [6:0] taken;
+
+  assign taken = pick_active ? pick_word : 7'd0;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      pick_owed <= 1'b0;
+    end else if (lane_valid & last_bin & (antenna == 3'd7)) begin
+      pick_owed <= 1'b1;
+    end else if (pick_active) begin
+      pick_owed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      lane_hold <= 1'b0;
+    end else begin
+      lane_hold <= (antenna == 3'd0) & (pick_owed | pick_active) & (taken <= bin[7:1]);
+    end
+  end
+
+  assign idle = !(valid_1 | valid_2 | valid_3 | root_ready);
+
+  // CHECKS
+  // Bins arrive in order, the read port has one user per cycle, and antenna 0 writes only
+  // words that the peak picker has taken.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!lane_valid || lane_bin == bin);
+      assert (!(prefetch && peak_rd_req));
+      assert (!(write_enable && fresh_2 && (pick_owed || pick_active))
+              || (pick_active && write_word < pick_word));
+    end
+  end
+
+endmodule
