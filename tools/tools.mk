@@ -20,3 +20,4 @@ mkdir -p $(BUILD)/logs $(BUILD)/reports
 $(LAYOUT_TOOL) --no-guess -threads $(THREADS) -exit -no_splash flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
   || (tail -30 $(BUILD)/logs/$(1).log; exit 1)
 endef
+include tools/eqcheck.mk
