@@ -92,3 +92,5 @@ early: $(BUILD)/3_3_dplace.odb
 # Synthesis through placement and scan stitching: a constraint that names nothing, an
 # unconstrained endpoint, an illegal macro or an open supply stops it.
 flow-ci: check-floorplan check-floorplan-fails
+
+include mk/ci.mk

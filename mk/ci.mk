@@ -1,0 +1,70 @@
+CI_LOGS = build/ci
+UNIT_BENCHES = $(patsubst tests/unit/run_%.sh,%,$(sort $(wildcard tests/unit/run_*.sh)))
+
+.PHONY: ci ci-model ci-function ci-early equivalence $(addprefix ci-unit-,$(UNIT_BENCHES))
+
+# PLACED NETLIST
+$(eval $(call stamp,3_5_netlist,$(BUILD)/3_3_dplace.odb flow/3_5_netlist.tcl $(LAYOUT_COMMON)))
+$(BUILD)/3_5_placed.v: $(BUILD)/stamps/3_5_netlist
+	$(call run_layout,3_5_netlist)
+
+# EQUIVALENCE
+# The placed netlist carries the scan flops and chains. The proof holds scan_en at 0 and
+# leaves scan_out out of both designs, because the RTL ties it low.
+equivalence: $(BUILD)/3_5_placed.v $(BUILD)/1_synth.v
+	$(call run_equivalence,$(BUILD)/equivalence,$(BUILD)/3_5_placed.v,$(BUILD)/reports/synth_stages,scan_out,scan_en)
+
+# CI STEPS
+ci-model:
+	$(PYTHON) -m pytest -q tests/model
+
+$(addprefix ci-unit-,$(UNIT_BENCHES)): ci-unit-%:
+	sh tests/unit/run_$*.sh
+
+# Mutants run from the first landing on, coverage from RTL freeze. The partial verdict is
+# the best that a run with --only can give, and anything else fails.
+CI_FUNCTION_CHECKS = lock,design,bench,mutants
+ci-function:
+	@mkdir -p $(CI_LOGS)
+	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_LOGS)/function -j $(THREADS) \
+	  > $(CI_LOGS)/function.txt 2>&1; status=$$?; cat $(CI_LOGS)/function.txt; \
+	  test $$status -eq 0 && tail -n 1 $(CI_LOGS)/function.txt | grep -q "^SIGNOFF PARTIAL"
+
+ci-early:
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_3_dplace.def --out $(CI_LOGS)/early -j $(THREADS)
+
+# ci_step NAME, TARGET, STEP THAT MUST HAVE PASSED
+define ci_step
+@start=$$(date +%s); \
+if [ -n "$(3)" ] && ! grep -q "^$(3) passed" $(CI_LOGS)/steps.txt; then \
+  echo "not run, because $(3) failed" > $(CI_LOGS)/$(1).log; result=failed; \
+elif $(MAKE) --no-print-directory $(2) > $(CI_LOGS)/$(1).log 2>&1; then \
+  result=passed; \
+else \
+  result=failed; \
+fi; \
+seconds=$$(( $$(date +%s) - start )); \
+echo "$(1) $$result $$seconds" >> $(CI_LOGS)/steps.txt; \
+echo "$(1): $$result in $$seconds s, log in $(CI_LOGS)/$(1).log"; \
+if [ $$result = failed ]; then tail -n 30 $(CI_LOGS)/$(1).log; fi
+endef
+
+define ci_newline
+
+
+endef
+
+# Every step runs, each with its own log, and the run fails at the end if one of them failed.
+# Equivalence and the early checks need the placed design, so they count as failed when the
+# flow fails.
+ci:
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	$(call ci_step,model,ci-model)
+	$(foreach bench,$(UNIT_BENCHES),$(call ci_step,unit-$(bench),ci-unit-$(bench))$(ci_newline))
+	$(call ci_step,function,ci-function)
+	$(call ci_step,flow,flow-ci)
+	$(call ci_step,equivalence,equivalence,flow)
+	$(call ci_step,early,ci-early,flow)
+	@awk '{ count[$$2]++ } END { printf "%d passed, %d failed\n", count["passed"], count["failed"]; exit (count["failed"] > 0) }' \
+	  $(CI_LOGS)/steps.txt
