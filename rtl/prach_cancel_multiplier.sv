@@ -17,8 +17,13 @@ module prach_cancel_multiplier #(
   output logic signed [OUT_WIDTH-1:0] out_im
 );
 
-  localparam int PRODUCT_WIDTH = A_WIDTH + B_WIDTH;
-  localparam int SUM_WIDTH = PRODUCT_WIDTH + 1;
+  // The second operand is split into a signed high part and an unsigned low byte, and the first
+  // stage holds the eight short products. Only the low SUM_WIDTH bits of the exact sum reach the
+  // output, so the high products are kept modulo 2^(SUM_WIDTH - 8).
+  localparam int HIGH_BITS = B_WIDTH - 8;
+  localparam int SUM_WIDTH = OUT_WIDTH + 15;
+  localparam int LOW_WIDTH = A_WIDTH + 8;
+  localparam int HIGH_WIDTH = SUM_WIDTH - 8;
 
   // STAGE CLOCKS
   logic product_valid;
@@ -49,43 +54,70 @@ module prach_cancel_multiplier #(
     .gated_clk  (result_clk)
   );
 
-  // REAL PRODUCTS
-  logic signed [PRODUCT_WIDTH-1:0] real_real;  // a.re * b.re
-  logic signed [PRODUCT_WIDTH-1:0] imag_imag;  // a.im * b.im
-  logic signed [PRODUCT_WIDTH-1:0] real_imag;  // a.re * b.im
-  logic signed [PRODUCT_WIDTH-1:0] imag_real;  // a.im * b.re
+  // OPERAND HALVES
+  logic signed [HIGH_BITS-1:0] b_re_high;
+  logic signed [HIGH_BITS-1:0] b_im_high;
+  logic signed [8:0]           b_re_low;
+  logic signed [8:0]           b_im_low;
+
+  assign b_re_high = b_re[B_WIDTH-1:8];
+  assign b_im_high = b_im[B_WIDTH-1:8];
+  assign b_re_low = {1'b0, b_re[7:0]};
+  assign b_im_low = {1'b0, b_im[7:0]};
+
+  // PARTIAL PRODUCTS
+  logic signed [HIGH_WIDTH-1:0] real_real_high;  // a.re * b.re
+  logic signed [LOW_WIDTH-1:0]  real_real_low;
+  logic signed [HIGH_WIDTH-1:0] imag_imag_high;  // a.im * b.im
+  logic signed [LOW_WIDTH-1:0]  imag_imag_low;
+  logic signed [HIGH_WIDTH-1:0] real_imag_high;  // a.re * b.im
+  logic signed [LOW_WIDTH-1:0]  real_imag_low;
+  logic signed [HIGH_WIDTH-1:0] imag_real_high;  // a.im * b.re
+  logic signed [LOW_WIDTH-1:0]  imag_real_low;
 
   always_ff @(posedge product_clk) begin
-    real_real <= a_re * b_re;
-    imag_imag <= a_im * b_im;
-    real_imag <= a_re * b_im;
-    imag_real <= a_im * b_re;
+    real_real_high <= a_re * b_re_high;
+    real_real_low <= a_re * b_re_low;
+    imag_imag_high <= a_im * b_im_high;
+    imag_imag_low <= a_im * b_im_low;
+    real_imag_high <= a_re * b_im_high;
+    real_imag_low <= a_re * b_im_low;
+    imag_real_high <= a_im * b_re_high;
+    imag_real_low <= a_im * b_re_low;
   end
 
   // SUMS AND ROUNDING
-  // The subtracted product is inverted with a carry in, so that one adder serves both modes.
+  // The subtracted product is inverted part by part, and its two carries in join the rounding
+  // constant, so that one adder serves both modes.
   localparam logic signed [SUM_WIDTH-1:0] HALF_LSB = SUM_WIDTH'(2**14);
+  localparam logic signed [SUM_WIDTH-1:0] HALF_LSB_CARRIES = SUM_WIDTH'(2**14 + 2);
 
   logic                        subtract_imag;
+  logic signed [SUM_WIDTH-1:0] subtract_re_mask;
+  logic signed [SUM_WIDTH-1:0] subtract_im_mask;
+  logic signed [SUM_WIDTH-1:0] round_re;
+  logic signed [SUM_WIDTH-1:0] round_im;
   logic signed [SUM_WIDTH-1:0] sum_re;
   logic signed [SUM_WIDTH-1:0] sum_im;
-  logic signed [SUM_WIDTH-1:0] rounded_re;
-  logic signed [SUM_WIDTH-1:0] rounded_im;
 
   assign subtract_imag = ~conjugate;
+  assign subtract_re_mask = {SUM_WIDTH{subtract_imag}};
+  assign subtract_im_mask = {SUM_WIDTH{conjugate}};
+  assign round_re = subtract_imag ? HALF_LSB_CARRIES : HALF_LSB;
+  assign round_im = conjugate ? HALF_LSB_CARRIES : HALF_LSB;
 
   always_comb begin
-    sum_re = SUM_WIDTH'(real_real) + (SUM_WIDTH'(imag_imag) ^ {SUM_WIDTH{subtract_imag}})
-           + SUM_WIDTH'(subtract_imag) + HALF_LSB;
-    sum_im = SUM_WIDTH'(imag_real) + (SUM_WIDTH'(real_imag) ^ {SUM_WIDTH{conjugate}})
-           + SUM_WIDTH'(conjugate) + HALF_LSB;
-    rounded_re = sum_re >>> 15;
-    rounded_im = sum_im >>> 15;
+    sum_re = (SUM_WIDTH'(real_real_high) <<< 8) + SUM_WIDTH'(real_real_low)
+           + ((SUM_WIDTH'(imag_imag_high) <<< 8) ^ subtract_re_mask)
+           + (SUM_WIDTH'(imag_imag_low) ^ subtract_re_mask) + round_re;
+    sum_im = (SUM_WIDTH'(imag_real_high) <<< 8) + SUM_WIDTH'(imag_real_low)
+           + ((SUM_WIDTH'(real_imag_high) <<< 8) ^ subtract_im_mask)
+           + (SUM_WIDTH'(real_imag_low) ^ subtract_im_mask) + round_im;
   end
 
   always_ff @(posedge result_clk) begin
-    out_re <= OUT_WIDTH'(rounded_re);
-    out_im <= OUT_WIDTH'(rounded_im);
+    out_re <= sum_re[15 +: OUT_WIDTH];
+    out_im <= sum_im[15 +: OUT_WIDTH];
   end
 
 endmodule

@@ -31,15 +31,19 @@ module prach_canceller
   // Offsets count cycles from a reference request. Reads are placed so that the read word meets
   // its reference (estimate) or its two products (subtraction) at the multipliers.
   localparam int LAST_WORD = 138;
+  localparam int INPUT_LATENCY = 1;                                     // input registers
   localparam int MULTIPLY_LATENCY = 2;
-  localparam int REFERENCE_DELAY = REFGEN_LATENCY + MULTIPLY_LATENCY;   // request to ref_j(k)
+  localparam int COPY_LATENCY = 1;                                      // reference copies
+  localparam int GAIN_DELAY = 3;                                        // last product to gains
+  localparam int REFERENCE_DELAY = REFGEN_LATENCY + INPUT_LATENCY + MULTIPLY_LATENCY
+                                 + COPY_LATENCY;                        // request to ref_j(k)
   localparam int PRODUCT_DELAY = REFERENCE_DELAY + MULTIPLY_LATENCY;    // request to p(k) or s_j(k)
   localparam int ESTIMATE_READ = REFERENCE_DELAY - 1 - BANK_LATENCY;    // request to estimate read
   localparam int SUBTRACT_READ = PRODUCT_DELAY - 1 - BANK_LATENCY;      // request to subtract read
 
   // Steps of an SRAM's frame. The first subtract request waits for the gains, and the next
   // frame's first read follows the last write.
-  localparam int SUBTRACT_FIRST = LAST_WORD + MULTIPLY_LATENCY + 2;
+  localparam int SUBTRACT_FIRST = LAST_WORD + MULTIPLY_LATENCY + GAIN_DELAY;
   localparam int SUBTRACT_LAST = SUBTRACT_FIRST + 2 * LAST_WORD;
   localparam int FRAME = SUBTRACT_LAST + MULTIPLY_LATENCY + BANK_LATENCY + 3;
 
@@ -153,19 +157,24 @@ module prach_canceller
   logic estimate_read;                 // load a read of an estimate word onto the port
   logic subtract_read;                 // load a read of a subtract word onto the port
   logic write_issue;                   // load a write onto the port
-  logic reference_load;                // refgen values ready for the reference multipliers
+  logic input_load;                    // refgen values ready for the input registers
+  logic reference_load;                // input registers ready for the reference multipliers
+  logic copy_load;                     // references ready for the copy registers
   logic estimate_operand;              // read word ready for the operand registers
   logic multiply_load;                 // references ready for the gain multipliers
   logic residual_load;                 // read word ready for the residual register
   logic accumulate;                    // estimate products ready
   logic first_term;
-  logic gain_load;                     // accumulators final, gains into the operand registers
+  logic scale;                         // accumulators final, scale them to gains in place
+  logic gain_load;                     // gains into the operand registers
   logic [7:0] term_count;
 
   assign estimate_read = token_valid[ESTIMATE_READ-1] & ~token_subtract[ESTIMATE_READ-1];
   assign subtract_read = token_valid[SUBTRACT_READ-1] & token_subtract[SUBTRACT_READ-1];
   assign write_issue = token_valid[PRODUCT_DELAY] & token_subtract[PRODUCT_DELAY];
-  assign reference_load = token_valid[REFGEN_LATENCY];
+  assign input_load = token_valid[REFGEN_LATENCY];
+  assign reference_load = token_valid[REFGEN_LATENCY+INPUT_LATENCY];
+  assign copy_load = token_valid[REFERENCE_DELAY-COPY_LATENCY];
   assign estimate_operand = token_valid[REFERENCE_DELAY-1] & ~token_subtract[REFERENCE_DELAY-1];
   assign multiply_load = token_valid[REFERENCE_DELAY];
   assign residual_load = token_valid[PRODUCT_DELAY-1] & token_subtract[PRODUCT_DELAY-1];
@@ -175,9 +184,11 @@ module prach_canceller
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       term_count <= '0;
+      scale <= 1'b0;
       gain_load <= 1'b0;
     end else begin
-      gain_load <= accumulate & (term_count == 8'(LAST_WORD));
+      scale <= accumulate & (term_count == 8'(LAST_WORD));
+      gain_load <= scale;
       if (accumulate) begin
         term_count <= (term_count == 8'(LAST_WORD)) ? '0 : term_count + 8'd1;
       end
@@ -239,12 +250,35 @@ module prach_canceller
   logic signed [18:0] product_im   [2][2];
 
   for (genvar j = 0; j < 2; j++) begin : g_user
+    logic               input_clk;
     logic               operand_clk;
     logic               accumulate_clk;
+    logic signed [15:0] x_re;
+    logic signed [15:0] x_im;
+    logic signed [15:0] w_re;
+    logic signed [15:0] w_im;
     logic signed [17:0] operand_re [2];      // R_a(k) while estimating, g(a,j) while subtracting
     logic signed [17:0] operand_im [2];
-    logic signed [25:0] sum_re     [2];
+    logic signed [25:0] sum_re     [2];      // accumulator, then the gain
     logic signed [25:0] sum_im     [2];
+
+    // input registers
+    // The reference generator is placed apart from the canceller, so its values take a register
+    // stage here before they reach a multiplier.
+    prach_clock_gate u_input_gate (
+      .clk        (unit_clk),
+      .enable     (list_valid[j] & input_load),
+      .test_enable(scan_en),
+      .reset      (rst),
+      .gated_clk  (input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
+      x_re <= ref_x_re[j];
+      x_im <= ref_x_im[j];
+      w_re <= ref_w_re[j];
+      w_im <= ref_w_im[j];
+    end
 
     // reference ref_j(k) = X_u(k) * W((k * d) mod 256)
     prach_cancel_multiplier #(
@@ -257,10 +291,10 @@ module prach_canceller
       .scan_en  (scan_en),
       .in_valid (reference_load & list_valid[j]),
       .conjugate(1'b0),
-      .a_re     (ref_x_re[j]),
-      .a_im     (ref_x_im[j]),
-      .b_re     (ref_w_re[j]),
-      .b_im     (ref_w_im[j]),
+      .a_re     (x_re),
+      .a_im     (x_im),
+      .b_re     (w_re),
+      .b_im     (w_im),
       .out_re   (reference_re[j]),
       .out_im   (reference_im[j])
     );
@@ -277,8 +311,8 @@ module prach_canceller
     always_ff @(posedge operand_clk) begin
       for (int a = 0; a < 2; a++) begin
         if (gain_load) begin
-          operand_re[a] <= gain(sum_re[a]);
-          operand_im[a] <= gain(sum_im[a]);
+          operand_re[a] <= sum_re[a][17:0];
+          operand_im[a] <= sum_im[a][17:0];
         end else begin
           operand_re[a] <= 18'(read_re[a]);
           operand_im[a] <= 18'(read_im[a]);
@@ -288,6 +322,32 @@ module prach_canceller
 
     // R_a * conj(ref_j) while estimating, g(a,j) * ref_j while subtracting
     for (genvar a = 0; a < 2; a++) begin : g_antenna
+      logic               copy_clk;
+      logic signed [16:0] copy_re;
+      logic signed [16:0] copy_im;
+      logic               conjugate;
+
+      // Each antenna's multiplier takes its own copy of the reference, placed beside it, because
+      // one register cannot reach the partial products of both multipliers in time.
+      prach_clock_gate u_copy_gate (
+        .clk        (unit_clk),
+        .enable     (list_valid[j] & copy_load),
+        .test_enable(scan_en),
+        .reset      (rst),
+        .gated_clk  (copy_clk)
+      );
+
+      always_ff @(posedge copy_clk) begin
+        copy_re <= reference_re[j];
+        copy_im <= reference_im[j];
+      end
+
+      // Every multiplier has its own mode register, because the mode selects a whole adder's
+      // inputs in its second stage.
+      always_ff @(posedge unit_clk) begin
+        conjugate <= ~token_subtract[REFERENCE_DELAY];
+      end
+
       prach_cancel_multiplier #(
         .A_WIDTH  (18),
         .B_WIDTH  (17),
@@ -297,20 +357,22 @@ module prach_canceller
         .rst      (rst),
         .scan_en  (scan_en),
         .in_valid (multiply_load & list_valid[j]),
-        .conjugate(~token_subtract[REFERENCE_DELAY+1]),
+        .conjugate(conjugate),
         .a_re     (operand_re[a]),
         .a_im     (operand_im[a]),
-        .b_re     (reference_re[j]),
-        .b_im     (reference_im[j]),
+        .b_re     (copy_re),
+        .b_im     (copy_im),
         .out_re   (product_re[a][j]),
         .out_im   (product_im[a][j])
       );
     end
 
     // accumulators
+    // The gain is scaled in the accumulator a cycle before it moves to the operand registers,
+    // because the scaling and the operand select do not fit in one cycle together.
     prach_clock_gate u_accumulate_gate (
       .clk        (unit_clk),
-      .enable     (list_valid[j] & accumulate),
+      .enable     (list_valid[j] & (accumulate | scale)),
       .test_enable(scan_en),
       .reset      (rst),
       .gated_clk  (accumulate_clk)
@@ -318,7 +380,10 @@ module prach_canceller
 
     always_ff @(posedge accumulate_clk) begin
       for (int a = 0; a < 2; a++) begin
-        if (first_term) begin
+        if (scale) begin
+          sum_re[a] <= 26'(gain(sum_re[a]));
+          sum_im[a] <= 26'(gain(sum_im[a]));
+        end else if (first_term) begin
           sum_re[a] <= 26'(product_re[a][j]);
           sum_im[a] <= 26'(product_im[a][j]);
         end else begin

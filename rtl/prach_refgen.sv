@@ -86,9 +86,9 @@ module prach_refgen (
     logic       user_clk;
     logic [3:1] pending;
     logic [7:0] index;
-    logic [7:0] delay_phase;          // k * d mod 256
-    logic [7:0] ramp_1;               // -k * d mod 256, by stage
-    logic [7:0] ramp_2;
+    logic [7:0] k_1;
+    logic [7:0] delay_1;
+    logic [7:0] ramp_2;               // -k * d mod 256, by stage
     logic [7:0] ramp_3;
     logic signed [15:0] phasor_re;
     logic signed [15:0] phasor_im;
@@ -125,14 +125,15 @@ module prach_refgen (
       .index(index)
     );
 
-    assign delay_phase = user_k[j] * user_delay[j];
-
+    // The ramp phase is formed in the second stage, because k and d come from the canceller,
+    // which is placed apart.
     always_ff @(posedge user_clk) begin
       if (user_req[j]) begin
-        ramp_1 <= -delay_phase;
+        k_1 <= user_k[j];
+        delay_1 <= user_delay[j];
       end
       if (pending[1]) begin
-        ramp_2 <= ramp_1;
+        ramp_2 <= -(k_1 * delay_1);
       end
       if (pending[2]) begin
         ramp_3 <= ramp_2;

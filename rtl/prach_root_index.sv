@@ -11,83 +11,78 @@ module prach_root_index #(
 
   localparam int MODULUS = 139;
 
-  // FOLDING TABLES
-  // Entry x of a table holds SCALE * x * 2^(8w) mod 139, for byte w of the product.
-  logic [7:0] fold_low    [256];
-  logic [7:0] fold_middle [256];
-  logic [7:0] fold_high   [64];
+  // TABLES
+  // The square table holds k * k mod 139. Entry x of a folding table holds SCALE * x * 2^(8w)
+  // mod 139, for byte w of the product.
+  logic [7:0] square_table [256];
+  logic [7:0] fold_low     [256];
+  logic [7:0] fold_high    [128];
 
   for (genvar value = 0; value < 256; value++) begin : g_fold
+    assign square_table[value] = 8'((value * value) % MODULUS);
     assign fold_low[value] = 8'((value * SCALE) % MODULUS);
-    assign fold_middle[value] = 8'((value * ((2**8) % MODULUS) * SCALE) % MODULUS);
   end
 
-  for (genvar value = 0; value < 64; value++) begin : g_fold_high
-    assign fold_high[value] = 8'((value * ((2**16) % MODULUS) * SCALE) % MODULUS);
+  for (genvar value = 0; value < 128; value++) begin : g_fold_high
+    assign fold_high[value] = 8'((value * ((2**8) % MODULUS) * SCALE) % MODULUS);
   end
 
   // STAGE 1: SQUARE AND INVERSE
-  logic [7:0]  inverse;
-  logic [14:0] square;        // exact for k < 139
-  logic [14:0] square_1;
-  logic [7:0]  inverse_1;
-  logic [7:0]  k_1;
+  logic [7:0] inverse;
+  logic [7:0] square_1;       // k * k mod 139
+  logic [7:0] inverse_1;
+  logic [7:0] k_1;
 
   prach_rom_inverse u_inverse (
     .value  (root),
     .inverse(inverse)
   );
 
-  assign square = 15'(k) * 15'(k);
-
   always_ff @(posedge clk) begin
     if (load[0]) begin
-      square_1 <= square;
+      square_1 <= square_table[k];
       inverse_1 <= inverse;
       k_1 <= k;
     end
   end
 
   // STAGE 2: TIMES THE INVERSE
-  logic [21:0] product;       // exact for k < 139
-  logic [21:0] product_2;
-  logic [7:0]  k_2;
+  logic [14:0] product;       // both factors below 139
+  logic [14:0] product_2;
+  logic [7:0]  linear_2;      // SCALE * k mod 139
 
-  assign product = 22'(inverse_1) * 22'(square_1);
+  assign product = 15'(inverse_1) * 15'(square_1);
 
   always_ff @(posedge clk) begin
     if (load[1]) begin
       product_2 <= product;
-      k_2 <= k_1;
+      linear_2 <= fold_low[k_1];
     end
   end
 
-  // STAGE 3: FOLDING
-  // The sum is reduced after its register, because the table reads and the four-way add fill
-  // the stage.
-  logic [9:0] folded;
-  logic [9:0] folded_3;       // below 4 * 139
+  // STAGE 3: FOLDING AND REDUCTION
+  logic [9:0] folded;         // below 3 * 139
+  logic [7:0] reduced;
+  logic [7:0] index_3;
 
-  assign folded = 10'(fold_high[product_2[21:16]]) + 10'(fold_middle[product_2[15:8]])
-                + 10'(fold_low[product_2[7:0]]) + 10'(fold_low[k_2]);
+  assign folded = 10'(fold_high[product_2[14:8]]) + 10'(fold_low[product_2[7:0]]) + 10'(linear_2);
+
+  always_comb begin
+    if (folded >= 10'(2 * MODULUS)) begin
+      reduced = 8'(folded - 10'(2 * MODULUS));
+    end else if (folded >= 10'(MODULUS)) begin
+      reduced = 8'(folded - 10'(MODULUS));
+    end else begin
+      reduced = 8'(folded);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (load[2]) begin
-      folded_3 <= folded;
+      index_3 <= reduced;
     end
   end
 
-  // REDUCTION
-  always_comb begin
-    if (folded_3 >= 10'(3 * MODULUS)) begin
-      index = 8'(folded_3 - 10'(3 * MODULUS));
-    end else if (folded_3 >= 10'(2 * MODULUS)) begin
-      index = 8'(folded_3 - 10'(2 * MODULUS));
-    end else if (folded_3 >= 10'(MODULUS)) begin
-      index = 8'(folded_3 - 10'(MODULUS));
-    end else begin
-      index = 8'(folded_3);
-    end
-  end
+  assign index = index_3;
 
 endmodule

@@ -7,10 +7,10 @@ module prach_canceller_tb;
   localparam int SUBCARRIERS = 139;
   localparam int RESET_CASE = 1;               // run once with a reset in mid-pass
 
-  // Cycle of each pairs_done step, counted from the start cycle: frames of 426 cycles, and the
-  // first SRAM's last write 427 cycles after its first request, which is two cycles after start.
-  localparam int FIRST_DONE = 430;
-  localparam int FRAME = 426;
+  // Cycle of each pairs_done step, counted from the start cycle: frames of 427 cycles, and the
+  // first SRAM's last write 430 cycles after its first request, which is two cycles after start.
+  localparam int FIRST_DONE = 433;
+  localparam int FRAME = 427;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -165,17 +165,30 @@ module prach_canceller_tb;
     end
   end
 
-  // References in request order, every word once while estimating and once while subtracting.
+  // References in request order, every word once while estimating and once while subtracting,
+  // in the copy that each antenna's multiplier takes.
+  logic [16:0] copy_re [2][2];                 // antenna, user
+  logic [16:0] copy_im [2][2];
+
+  for (genvar j = 0; j < 2; j++) begin : g_copy_user
+    for (genvar a = 0; a < 2; a++) begin : g_copy_antenna
+      assign copy_re[a][j] = u_dut.g_user[j].g_antenna[a].copy_re;
+      assign copy_im[a][j] = u_dut.g_user[j].g_antenna[a].copy_im;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst && u_dut.multiply_load) begin
       for (int j = 0; j < 2; j++) begin
         if (u_dut.list_valid[j]) begin
-          if ({u_dut.reference_im[j], u_dut.reference_re[j]}
-              != {references[j*SUBCARRIERS + reference_count[j]][48:32],
-                  references[j*SUBCARRIERS + reference_count[j]][16:0]}) begin
-            $error("user %0d reference %0d: %0d %0d", j, reference_count[j],
-                   u_dut.reference_re[j], u_dut.reference_im[j]);
-            errors++;
+          for (int a = 0; a < 2; a++) begin
+            if ({copy_im[a][j], copy_re[a][j]}
+                != {references[j*SUBCARRIERS + reference_count[j]][48:32],
+                    references[j*SUBCARRIERS + reference_count[j]][16:0]}) begin
+              $error("user %0d antenna %0d reference %0d: %0d %0d", j, a, reference_count[j],
+                     signed'(copy_re[a][j]), signed'(copy_im[a][j]));
+              errors++;
+            end
           end
           reference_count[j] <= (reference_count[j] + 1) % SUBCARRIERS;
         end
