@@ -94,3 +94,4 @@ early: $(BUILD)/3_3_dplace.odb
 flow-ci: check-floorplan check-floorplan-fails
 
 include mk/ci.mk
+include mk/signoff.mk

@@ -1,0 +1,107 @@
+include tools/sim.mk
+
+SIGNOFF_OUT = build/signoff
+SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
+SCRIPT_CASES = $(SIGNOFF_OUT)/cases
+
+# The sign-off configuration reads the final DEF; the netlist is written from the same database.
+FINAL_DEF = $(BUILD)/6_final.def
+FINAL_NETLIST = $(BUILD)/6_final.v
+SYNTH_NETLIST = $(BUILD)/1_synth.v
+SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_NETLIST)
+
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS = sim/fakeram_256x64.v sim/fakeregfile_128x64.v
+POWER_RUNS = workload halfload idle
+
+.PHONY: signoff signoff-run signoff-power $(addprefix signoff-power-,$(POWER_RUNS))
+.PHONY: check-scan check-four-state check-vt-share check-utilization check-power-ratios check-scripts-fail
+
+# WHOLE RUN
+# Only SIGNOFF PASS passes. OPEN exits 0, but leaves misses on the pending list.
+signoff-run: $(SIGNOFF_INPUTS)
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN) > $(SIGNOFF_OUT)/$(DESIGN).txt 2>&1; \
+	  status=$$?; tail -n 40 $(SIGNOFF_OUT)/$(DESIGN).txt; \
+	  test $$status -eq 0 && tail -n 1 $(SIGNOFF_OUT)/$(DESIGN).txt | grep -q "^SIGNOFF PASS"
+
+# POWER RUNS
+$(addprefix signoff-power-,$(POWER_RUNS)): signoff-power-%: $(SIGNOFF_INPUTS)
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml --only power -D workload=test=$* -j $(THREADS) --out $(SIGNOFF_OUT)/power_$* \
+	  > $(SIGNOFF_OUT)/power_$*.txt 2>&1; status=$$?; tail -n 15 $(SIGNOFF_OUT)/power_$*.txt; exit $$status
+
+# The runs go one after another, because each simulates the whole netlist.
+signoff-power:
+	@status=0; for run in $(POWER_RUNS); do $(MAKE) --no-print-directory signoff-power-$$run || status=1; done; exit $$status
+
+check-power-ratios:
+	$(PYTHON) scripts/power_ratios.py --full $(SIGNOFF_OUT)/power_workload/report.json \
+	  --half $(SIGNOFF_OUT)/power_halfload/report.json --idle $(SIGNOFF_OUT)/power_idle/report.json
+
+# OWN SCRIPTS
+check-scan: $(FINAL_NETLIST)
+	$(PYTHON) scripts/scan_shift.py $< --cell-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
+	  --work $(SIGNOFF_OUT)/scan --simulator "$(call simulate,prach_scan_tb,1)"
+
+check-four-state:
+	$(PYTHON) scripts/four_state.py --models $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS) \
+	  --work $(SIGNOFF_OUT)/fourstate --simulator "$(call simulate,prach_fourstate_tb,1)"
+
+check-vt-share: $(FINAL_NETLIST)
+	$(PYTHON) scripts/vt_share.py $<
+
+check-utilization: $(FINAL_DEF) $(SYNTH_NETLIST)
+	$(PYTHON) scripts/utilization.py $(FINAL_DEF) --synth $(SYNTH_NETLIST) --lef $(SC_LEFS) $(MACRO_LEFS)
+
+# BAD INPUTS
+# Every script must fail on its own bad input, and say why.
+# expect_failure NAME, COMMAND, TEXT
+define expect_failure
+@mkdir -p $(SCRIPT_CASES)
+@$(2) > $(SCRIPT_CASES)/$(1).txt 2>&1; status=$$?; cat $(SCRIPT_CASES)/$(1).txt; \
+  if [ $$status -eq 1 ] && grep -q "$(3)" $(SCRIPT_CASES)/$(1).txt; then \
+    echo "$(1): failed on its bad input, as it must"; \
+  else \
+    echo "$(1): did not fail on its bad input as it must"; exit 1; \
+  fi
+endef
+
+POWER_CASES = tests/cases/power
+
+# The power script passes on the good reports, and each bad case differs from them in one file.
+check-scripts-fail:
+	$(PYTHON) scripts/power_ratios.py --full $(POWER_CASES)/full.json --half $(POWER_CASES)/half.json \
+	  --idle $(POWER_CASES)/idle.json
+	$(call expect_failure,scan_shift,$(PYTHON) scripts/scan_shift.py tests/cases/scan_broken_chain.v \
+	  --cell-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) --work $(SCRIPT_CASES)/scan \
+	  --simulator "$(call simulate,prach_scan_tb,1)",^chain 9: bit)
+	$(call expect_failure,four_state,$(PYTHON) scripts/four_state.py --rtl tests/cases/fourstate_unreset_top.sv \
+	  --work $(SCRIPT_CASES)/fourstate --simulator "$(call simulate,prach_fourstate_tb,1)",m_axis_tlast x)
+	$(call expect_failure,vt_share,$(PYTHON) scripts/vt_share.py tests/cases/vt_share_high.v,^FAIL the SLVT share)
+	$(call expect_failure,utilization,$(PYTHON) scripts/utilization.py tests/cases/utilization_square.def \
+	  --synth tests/cases/utilization_synth.v --lef $(SC_LEFS) $(MACRO_LEFS),^FAIL the outline is 1.0000:1)
+	$(call expect_failure,power_ratio,$(PYTHON) scripts/power_ratios.py --full $(POWER_CASES)/full.json \
+	  --half $(POWER_CASES)/half.json --idle $(POWER_CASES)/idle_high.json,^FAIL idle)
+	$(call expect_failure,power_missing,$(PYTHON) scripts/power_ratios.py --full $(POWER_CASES)/full.json \
+	  --half $(POWER_CASES)/half_no_macro.json --idle $(POWER_CASES)/none.json,^FAIL half: no macro_power_mw)
+
+# SIGN-OFF
+# Every step runs, each with its own log, and the target fails at the end if one of them failed.
+SIGNOFF_STEPS = signoff-run signoff-power check-power-ratios check-scan check-four-state check-vt-share check-utilization
+
+# signoff_step TARGET
+define signoff_step
+@if $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then result=passed; else result=failed; fi; \
+  echo "$(1) $$result" >> $(SIGNOFF_LOGS)/steps.txt; \
+  echo "$(1): $$result, log in $(SIGNOFF_LOGS)/$(1).log"; \
+  if [ $$result = failed ]; then tail -n 20 $(SIGNOFF_LOGS)/$(1).log; fi
+
+endef
+
+signoff: $(SIGNOFF_INPUTS)
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,$(step)))
+	@awk '{ count[$$2]++ } END { printf "sign-off steps: %d passed, %d failed\n", count["passed"], count["failed"]; \
+	  exit (count["failed"] > 0) }' $(SIGNOFF_LOGS)/steps.txt
