@@ -62,6 +62,7 @@ ci:
 	@mkdir -p $(CI_LOGS)
 	$(call ci_step,model,ci-model)
 	$(foreach bench,$(UNIT_BENCHES),$(call ci_step,unit-$(bench),ci-unit-$(bench))$(ci_newline))
+	$(call ci_step,own-checks-fail,check-scripts-fail)
 	$(call ci_step,function,ci-function)
 	$(call ci_step,flow,flow-ci)
 	$(call ci_step,equivalence,equivalence,flow)
