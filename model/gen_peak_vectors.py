@@ -127,10 +127,13 @@ def edge_profiles(rng, ncs, stronger):
 def scenes(writer, rng):
     roots = (17, 58, 83, 129)
 
-    # Ncs 13 over three searches, each cancelling its list
+    # Ncs 13 over four searches, each cancelling its list, the last repeating the first
     writer.occasion(Config(root_count=4, roots=roots, ncs=13, scale=0x0800, floor=1000))
-    for number in range(3):
+    first = [random_profile(rng, 13, 4) for _ in range(4)]
+    writer.search(0, first)
+    for number in (1, 2):
         writer.search(number, [random_profile(rng, 13, 4) for _ in range(4)])
+    writer.search(3, first, mark=False)
 
     # Ncs 0, one window a root
     writer.occasion(Config(root_count=4, roots=roots, ncs=0, scale=0x0400))
@@ -228,13 +231,17 @@ def scenes(writer, rng):
         writer.occasion(Config(root_count=4, roots=roots, ncs=ncs, scale=0x0700, floor=30000))
         writer.search(0, [random_profile(rng, ncs, 6) for _ in range(4)])
 
-    # report back-pressure, random and in bursts, over searches that repeat users
+    # report back-pressure, random and in bursts, over searches that repeat users, and over
+    # narrow windows that decide on consecutive cycles
     for sink in (SINK_RANDOM, SINK_BURST):
         writer.occasion(Config(root_count=4, roots=roots, ncs=10, scale=0x0500), sink)
         repeated = [random_profile(rng, 10, 8) for _ in range(4)]
         writer.search(0, repeated)
         writer.search(1, repeated)
         writer.search(2, [random_profile(rng, 10, 8) for _ in range(4)], mark=False)
+        for ncs in (2, 4):
+            writer.occasion(Config(root_count=2, roots=roots, ncs=ncs, scale=0x0100), sink)
+            writer.search(0, [random_profile(rng, ncs, 40, level=100) for _ in range(2)])
 
 
 # COMBINER
@@ -289,6 +296,12 @@ def combiner_scenes(writer, rng):
     writer.occasion(Config(root_count=2, roots=roots, ncs=34, scale=0x0200))
     loud = [[rng.randint(2**30, 2**31) for _ in range(256)] for _ in range(ANTENNAS)]
     writer.search(0, [loud, antenna_powers(rng, [(40, 2**29), (200, 2**28)], 10**6)])
+
+    # Ncs 2 with users in the last windows, whose reports can stall the picker on its last word
+    writer.occasion(Config(root_count=2, roots=roots, ncs=2, scale=0x0100, floor=1000))
+    windows = window_bins(2)
+    users = [(windows[v][-1], 500000) for v in range(2, 7)]
+    writer.search(0, [antenna_powers(rng, users, 100), antenna_powers(rng, users, 100)])
 
     # one root, the last of its search
     writer.occasion(Config(root_count=1, roots=roots, ncs=0, scale=0x0300))

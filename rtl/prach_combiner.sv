@@ -22,14 +22,15 @@ module prach_combiner (
   logic        gated_clk;
   logic        valid_1;
   logic        valid_2;
-  logic        valid_3;     // the register file's input registers hold a write
+  logic        writing;     // the register file's input registers hold a write
   logic        pick_owed;   // the profile written last has not been taken by the peak picker yet
+  logic        parked;
 
   // CLOCK GATE
   prach_clock_gate u_gate (
     .clk        (clk),
-    .enable     (lane_valid | search_start | valid_1 | valid_2 | valid_3 | root_ready
-                 | pick_owed | pick_active | lane_hold),
+    .enable     (lane_valid | search_start | valid_1 | valid_2 | writing | root_ready
+                 | pick_owed | pick_active | lane_hold | parked),
     .test_enable(scan_en),
     .reset      (rst),
     .gated_clk  (gated_clk)
@@ -89,11 +90,9 @@ module prach_combiner (
     if (rst) begin
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
-      valid_3 <= 1'b0;
     end else begin
       valid_1 <= lane_valid;
       valid_2 <= valid_1;
-      valid_3 <= valid_2;
     end
   end
 
@@ -124,19 +123,63 @@ module prach_combiner (
   logic [31:0] stored;
   logic [32:0] total;
   logic [31:0] combined;
-  logic        write_enable;
+  logic        write_due;    // stage 2 completes a word
   logic [6:0]  write_word;
 
   assign stored = odd_2 ? stored_word[63:32] : stored_word[31:0];
   assign total = {1'b0, stored} + {1'b0, power_2};
   assign combined = fresh_2 ? power_2 : (total[32] ? '1 : total[31:0]);
-  assign write_enable = valid_2 & odd_2;
+  assign write_due = valid_2 & odd_2;
 
   always_ff @(posedge gated_clk) begin
     if (rst | search_start) begin
       write_word <= '0;
-    end else if (write_enable) begin
+    end else if (write_due) begin
       write_word <= write_word + 7'd1;
+    end
+  end
+
+  // PARKED WRITE
+  // A word of antenna 0 whose old value the peak picker has not taken waits here until it
+  // has, so that the lane can run one word ahead of the picker. The parked word always leaves
+  // before the next word completes, because the lane hold lets that word in only once the
+  // parked one has been taken.
+  logic        guard;        // the peak picker still owes reads of the previous profile
+  logic [6:0]  taken;        // words of the previous profile taken by the peak picker
+  logic        park;
+  logic        unpark;
+  logic        write_enable;
+  logic [6:0]  parked_word;
+  logic [63:0] parked_data;
+
+  assign guard = pick_owed | pick_active;
+  assign taken = pick_active ? pick_word : 7'd0;
+  assign park = write_due & fresh_2 & guard & (taken <= write_word);
+  assign unpark = parked & !write_due & (!guard | (taken > parked_word));
+  assign write_enable = (write_due & !park) | unpark;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      parked <= 1'b0;
+    end else if (park) begin
+      parked <= 1'b1;
+    end else if (unpark) begin
+      parked <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (park) begin
+      parked_word <= write_word;
+      parked_data <= {combined, held_power};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      writing <= 1'b0;
+    end else begin
+      writing <= write_enable;
     end
   end
 
@@ -154,8 +197,8 @@ module prach_combiner (
     .read_address (prefetch ? prefetch_word : peak_rd_addr),
     .read_data    (stored_word),
     .write_enable (write_enable),
-    .write_address(write_word),
-    .write_data   ({combined, held_power})
+    .write_address(unpark ? parked_word : write_word),
+    .write_data   (unpark ? parked_data : {combined, held_power})
   );
 
   assign peak_rd_data = stored_word;
@@ -196,13 +239,10 @@ module prach_combiner (
   assign root_mean = profile_sum[31:8];
 
   // LANE HOLD
-  // Antenna 0 of the next root must not overwrite a word that the peak picker has not taken.
-  // The hold is registered, so it is raised one bin early: it looks at the odd bin of the word
-  // that the next lane output or the one after it belongs to.
-  logic [6:0] taken;
-
-  assign taken = pick_active ? pick_word : 7'd0;
-
+  // Antenna 0 of the next root may complete word w once word w - 1 has been taken, and its
+  // last word only once the peak picker has finished, because antenna 1 then reads word 0.
+  // The hold is a register, so it is decided a cycle ahead for the word of the next bin
+  // expected, whose odd bin is the next lane output or the one after it.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       pick_owed <= 1'b0;
@@ -217,21 +257,24 @@ module prach_combiner (
     if (rst) begin
       lane_hold <= 1'b0;
     end else begin
-      lane_hold <= (antenna == 3'd0) & (pick_owed | pick_active) & (taken <= bin[7:1]);
+      lane_hold <= (antenna == 3'd0) & guard & ((taken < bin[7:1]) | (bin[7:1] == 7'd127));
     end
   end
 
-  assign idle = !(valid_1 | valid_2 | valid_3 | root_ready);
+  assign idle = !(valid_1 | valid_2 | writing | root_ready | parked);
 
   // CHECKS
-  // Bins arrive in order, the read port has one user per cycle, and antenna 0 writes only
-  // words that the peak picker has taken.
+  // Bins arrive in order, the read port belongs to the peak picker while it reads, a parked
+  // word leaves before the next one completes, and antenna 0 writes only words that the peak
+  // picker has taken.
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!lane_valid || lane_bin == bin);
-      assert (!(prefetch && peak_rd_req));
-      assert (!(write_enable && fresh_2 && (pick_owed || pick_active))
+      assert (!(prefetch && (peak_rd_req || pick_active)));
+      assert (!(park && parked));
+      assert (!(write_enable && !unpark && fresh_2 && guard)
               || (pick_active && write_word < pick_word));
+      assert (!(unpark && guard) || (pick_active && parked_word < pick_word));
     end
   end
 

@@ -111,8 +111,9 @@ module prach_peak (
   end
 
   // THRESHOLD
-  // Shift-and-add multiply of mean and scale, one bit a cycle. It finishes 17 cycles after
-  // start, before the first decision can reach the detection stage.
+  // Shift-and-add multiply of mean and scale, one bit a cycle. The product is complete 17
+  // cycles after start, which is also the earliest cycle in which a decision can reach the
+  // detection stage (Ncs 4, slot 0). A faster read start needs a faster multiply.
   logic [4:0]  multiply_count;
   logic [23:0] product_high;
   logic [15:0] product_low;
@@ -171,13 +172,14 @@ module prach_peak (
   logic [2:0] in_flight;
   logic       arrived;
 
-  // A stall drops the reads in flight and issues them again from the first word not taken.
-  assign peak_rd_req = front_active & (issue_item <= ITEM_LAST_WORD) & !stall;
-  assign peak_rd_addr = issue_item[6:0] - 7'd1;
+  // Item 0 is read in the cycle of start. A stall drops the reads in flight and issues them
+  // again from the first word not taken.
+  assign peak_rd_req = !stall & (start | (front_active & (issue_item <= ITEM_LAST_WORD)));
+  assign peak_rd_addr = start ? 7'd127 : issue_item[6:0] - 7'd1;
 
   always_ff @(posedge gated_clk) begin
     if (start) begin
-      issue_item <= '0;
+      issue_item <= {7'd0, !stall};
     end else if (stall) begin
       issue_item <= expect_item;
     end else if (peak_rd_req) begin

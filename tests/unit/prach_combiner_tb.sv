@@ -145,7 +145,22 @@ module prach_combiner_tb;
     end
   end
 
-  assign report_ready = 1'b1;
+  // The register file's enables are low whenever the combiner's clock is stopped.
+  always @(negedge clk) begin
+    if (!rst && !u_combiner.u_gate.enable && (u_combiner.u_pdp.ren || u_combiner.u_pdp.wen)) begin
+      $error("register file enabled behind a closed clock gate");
+      errors++;
+    end
+  end
+
+  // The report sink takes a beat one cycle in sink_period.
+  int sink_period = 1;
+  int sink_phase;
+
+  always @(negedge clk) begin
+    sink_phase <= (sink_phase + 1) % sink_period;
+    report_ready <= sink_phase == 0;
+  end
 
   // Cycles from root_ready to the end of busy, for a root that finds the picker idle.
   int now;
@@ -157,7 +172,7 @@ module prach_combiner_tb;
     now <= now + 1;
     if (root_ready) begin
       ready_cycle <= now;
-      timed <= !busy;
+      timed <= !busy && sink_period == 1;
     end else if (timed && !busy) begin
       timed <= 1'b0;
       pick_cycles <= (now - ready_cycle > pick_cycles) ? now - ready_cycle : pick_cycles;
@@ -208,6 +223,9 @@ module prach_combiner_tb;
     end
     if (!$value$plusargs("stall=%d", stall_percent)) begin
       stall_percent = 10;
+    end
+    if (!$value$plusargs("sink=%d", sink_period)) begin
+      sink_period = 1;
     end
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -282,7 +300,9 @@ module prach_combiner_tb;
                    errors);
           $display("FIGURE lane_hold_cycles %0d of %0d output cycles", held_cycles,
                    output_cycles);
-          $display("FIGURE peak_pick_cycles %0d", pick_cycles);
+          if (sink_period == 1) begin
+            $display("FIGURE peak_pick_cycles %0d", pick_cycles);
+          end
           if (errors != 0 || expected_means.size() != 0) begin
             $fatal(1, "FAIL");
           end

@@ -25,3 +25,4 @@ verilator --binary --timing -j 2 --timescale 1ns/1ps --assert --top-module prach
   tests/unit/prach_combiner_tb.sv
 "$build/combiner/prach_combiner_tb" +vectors="$build/combiner.txt" +stall=0
 "$build/combiner/prach_combiner_tb" +vectors="$build/combiner.txt" +stall=30
+"$build/combiner/prach_combiner_tb" +vectors="$build/combiner.txt" +stall=10 +sink=150
