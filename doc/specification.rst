@@ -285,8 +285,10 @@ bit-reversed order, so words 139 to 255 of an SRAM are never needed and enter th
 
 The combiner writes antenna 0 of each root into the PDP and adds antennas 1 to 7 in place. The
 peak picker reads root r's profile while antenna 0 of root r + 1 is written, and picks the last
-root after the lane has drained. The read leads the write, since the picker takes one word a
-cycle and the combiner writes one word every two cycles.
+root after the lane has drained. It reads word 127 first, so that window 0 has its lower
+neighbours, and then words 0 to 127. The read leads the write, since the picker takes one word a
+cycle and the combiner writes one word every two cycles. The picker can start only once root r
+is complete, so the lane waits about five cycles at each root boundary.
 
 After a search with a non-empty cancel list and passes left, the canceller estimates and
 subtracts on SRAM 0, then SRAMs 1 to 3. The next search starts as soon as SRAM 0 is done, and
