@@ -316,6 +316,17 @@ The specification's bound is 36,000 cycles, so the pass overhead beyond the 8,19
 cycles must stay under about 900 cycles. The report latency bound is 40,000 cycles, which the
 swap rule keeps at the processing time plus two cycles, whatever the source's rate.
 
+Size
+----
+
+The first synthesis at SS, at full size with one lane, gave about 70,000 cells (10,900 um2 of
+standard cells beside 5,899 um2 of macros). The lane alone is about 26,000 cells and the
+canceller 22,000, and a second lane would bring the block to about 96,000. One lane is nearest
+the planned 50,000 cells and meets the throughput bound, so ``LANES`` is 1. The block is about
+40% above the plan's estimate, mostly because the canceller's six complex multipliers and the
+reference generator are larger than estimated, and nothing is padded or cut to change that. The
+per-unit counts are in the run record of the first placement.
+
 Memories
 --------
 

@@ -3,8 +3,8 @@ import pathlib
 import numpy as np
 
 from model import scenario
-from model.detector import (SAMPLE_BEATS, Config, Detector, process, window_bins,
-                            window_count)
+from model.detector import (SAMPLE_BEATS, Config, Detector, process, profile, profile_mean,
+                            window_bins, window_count)
 from model.packets import (END_LINE, SINK_KEEP, SINK_NEVER, SINK_RANDOM, SINK_READY, Control,
                            config_packet, config_words, input_line, output_line, packet,
                            sample_packet, sample_words)
@@ -32,6 +32,7 @@ class Timeline:
         self.sink_version = 0
         self.pending = []
         self.transfer = [0, 0]
+        self.never_from = 0
 
     def beat(self, item, held):
         for bound in range(2):
@@ -63,6 +64,12 @@ class Timeline:
                 self.now[bound] += item.reset
                 self.busy[bound] = self.now[bound]
         if item.sink != SINK_KEEP:
+            # The processor can wait at a report for the whole stretch of a sink that is
+            # never ready, so its end moves out by as much.
+            if self.sink == SINK_NEVER and not item.reset and self.busy[1] > self.never_from:
+                self.busy[1] += self.now[1] - self.never_from
+            if item.sink == SINK_NEVER:
+                self.never_from = self.now[1]
             self.sink = item.sink
             self.sink_version += 1
         return delivered
@@ -374,7 +381,12 @@ def malformed():
 def backpressure():
     case = Case("backpressure", [
         "More than 16 detections in search 0 fill the report FIFO, with a random sink from "
-        "the first line on, so the processor stalls at its reports."])
+        "the first line on, so the processor stalls at its reports.",
+        "Occasion 1 follows once occasion 0 has left. Its 24 users have distinct powers, and "
+        "the sink is never ready while search 0 finds them, so the FIFO fills with 16 beats. "
+        "The processor then waits for several thousand cycles at its 17th report (slot 1, "
+        "window 1), while the decision of window 0, the next detection, is already made. "
+        "The sink is then always ready."])
     case.control(sink=SINK_RANDOM)
     roots = (12, 47, 88, 101)
     fields = dict(root_count=4, roots=roots, ncs=13, pass_limit=1, scale=0x0300)
@@ -387,6 +399,21 @@ def backpressure():
             users.append(scenario.at_bin(root, 13, bins[len(bins) // 2], 0.09, rng, spread=0.4))
     occasion = case.samples(users_scene(users, 13, seed=21))
     assert new_per_search(occasion.outcome)[0] > 16
+
+    case.control(wait=30000, sink=SINK_NEVER)
+    plan = ((2, 3, 4, 5, 6, 7, 8, 9), tuple(range(10)), (0, 1, 5), (0, 1, 5))
+    users = []
+    for slot, root in enumerate(roots):
+        for window in plan[slot]:
+            bins = window_bins(13)[window]
+            amplitude = 0.1 + 0.002 * len(users)
+            users.append(scenario.at_bin(root, 13, bins[len(bins) // 2], amplitude, rng))
+    occasion = case.samples(users_scene(users, 13, seed=22))
+    reports = occasion.outcome.reports
+    assert new_per_search(occasion.outcome)[0] == len(users)
+    assert len({report.power for report in reports}) == len(reports)
+    assert [report.index for report in reports[16:18]] == [11, 10]
+    case.control(wait=12000, sink=SINK_READY)
     return case
 
 
@@ -439,7 +466,11 @@ def cancel():
         "Occasion 2: users at a delay of 0.05 samples in windows 0 and 4. Their main lobes "
         "spill into the last bins of windows 1 and 5, which are rejected. Bin 255 tests the "
         "rejection across the end of the profile.",
-        "Occasion 3: pass limit 0, so only search 0 runs although its cancel list is full."])
+        "Occasion 3: pass limit 0, so only search 0 runs although its cancel list is full.",
+        "Occasion 4: a user of amplitude 0.6 hides one of 0.002. After the strong user is "
+        "cancelled the profile mean falls some 80,000-fold, and search 1 reports the weak "
+        "user with a threshold scale whose lowest bit is set (0x0801), so the threshold must "
+        "come from the new mean alone."])
 
     case.config(root_count=1, roots=(44,), ncs=13, pass_limit=3)
     occasion = case.samples(users_scene(users_r5(), 13, noise=0.003, seed=5))
@@ -463,6 +494,16 @@ def cancel():
 
     case.config(root_count=1, roots=(44,), ncs=13, pass_limit=0)
     case.samples(users_scene(users_r5(), 13, noise=0.003, seed=5))
+
+    case.config(root_count=1, roots=(96,), ncs=13, pass_limit=1, scale=0x0801)
+    rng = np.random.RandomState(43)
+    windows = window_bins(13)
+    users = [scenario.at_bin(96, 13, windows[3][10], 0.6, rng),
+             scenario.at_bin(96, 13, windows[8][12], 0.002, rng)]
+    residual = users_scene(users, 13, noise=0.0, seed=43)
+    occasion = case.samples(residual)
+    assert [(r.index, r.search) for r in occasion.outcome.reports] == [(3, 0), (8, 1)]
+    assert occasion.outcome.reports[1].power < profile_mean(profile(residual, 96)) >> 8
     return case
 
 
