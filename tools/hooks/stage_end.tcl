@@ -3,5 +3,11 @@
 set checks [dict create \
   2_1_floorplan {clocked} 2_2_macros {clocked} 2_3_pins {clocked} \
   2_4_pdn {power_grid clocked} 2_5_scan {power_grid clocked} \
-  3_1_gplace {clocked} 3_2_scan_chains {clocked timed} 3_3_dplace {placement power_grid clocked timed}]
-check_run [dict get $checks $::stage]
+  3_1_gplace {clocked} 3_2_scan_chains {clocked timed} 3_3_dplace {placement power_grid clocked timed} \
+  4_1_cts {placement power_grid clocked timed} 5_1_grt {placement power_grid clocked timed} \
+  5_2_drt {placement power_grid clocked timed routed route_violations antennas} \
+  5_3_trim {placement power_grid clocked timed routed route_violations antennas} \
+  6_1_fill {placement power_grid clocked timed routed route_violations antennas}]
+# Stages from the clock tree on time several corners, and the checks then read the first (SS);
+# STA-1556 says so.
+check_run -allow STA-1556 [dict get $checks $::stage]
