@@ -19,7 +19,8 @@ export PLACE_DENSITY PLACE_SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN
 export SDC = $(SYNTH_SDC)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place early flow-ci check-floorplan check-floorplan-fails FORCE
+.PHONY: all synth floorplan place cts route final gds early flow-ci check-floorplan check-floorplan-fails \
+  check-clock-tree check-routed-clock-tree check-clock-tree-fails FORCE
 
 all: place
 
@@ -60,6 +61,92 @@ $(eval $(call layout_stage,3_2_scan_chains,3_1_gplace.odb,))
 $(eval $(call layout_stage,3_3_dplace,3_2_scan_chains.odb,tools/hooks/3_3_before_repair.tcl))
 
 floorplan: $(BUILD)/2_5_scan.odb
+
+# CLOCK TREE
+# The tree's stages time the typical corner too. Clocks route on M4 and up, away from the
+# crowded lower layers.
+TYPICAL_LIBS = $(call corner_libs,TT)
+MIN_CLOCK_LAYER = M4
+export TYPICAL_LIBS MIN_CLOCK_LAYER
+
+$(eval $(call layout_stage,4_1_cts,3_3_dplace.odb,flow/macro_clocks.tcl))
+
+# STAGE TIMING
+# Setup at SS and hold at FF in each mode, on the wires that the stage has.
+# stage_reports STAGE, WIRES
+define stage_reports
+$(BUILD)/reports/$(1)_func.txt $(BUILD)/reports/$(1)_shift.txt: $(BUILD)/reports/$(1)_%.txt: $(BUILD)/$(1).odb flow/timing_report.tcl
+	$$(call run_layout_script,flow/timing_report.tcl,$(1)_$$*_report,REPORT_STAGE=$(1) REPORT_MODE=$$* REPORT_WIRES=$(2)) \
+	  || (tail -20 $(BUILD)/logs/$(1)_$$*_report.log; exit 1)
+	@head -4 $$@
+endef
+
+$(eval $(call stage_reports,4_1_cts,placement))
+
+# CLOCK TREE CHECK
+# Insertion and skew at every corner, and each SRAM's offset against its launching registers.
+# clock_check DEF, SPEF, SDC, REPORT
+clock_check = $(call run_layout_script,scripts/clock_tree.tcl,$(notdir $(basename $(4))),\
+  CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_SDC=$(3) CLOCK_REPORT=$(4))
+
+check-clock-tree: $(BUILD)/4_1_cts.odb
+	@$(call clock_check,$(BUILD)/4_1_cts.def,,$(SDC),$(BUILD)/reports/4_2_clock_tree.txt); \
+	  status=$$?; cat $(BUILD)/reports/4_2_clock_tree.txt; exit $$status
+
+check-routed-clock-tree: $(BUILD)/6_final.def
+	@$(call clock_check,$(BUILD)/6_final.def,$(BUILD)/6_1_fill.spef,$(SDC),$(BUILD)/reports/6_2_clock_tree.txt); \
+	  status=$$?; cat $(BUILD)/reports/6_2_clock_tree.txt; exit $$status
+
+# The check must reject a tree whose SRAM is clocked after its registers, and say why.
+check-clock-tree-fails:
+	@$(call clock_check,tests/cases/bad_clock_tree.def,,tests/cases/bad_clock_tree.sdc,$(BUILD)/bad_clock_tree.txt) > /dev/null; \
+	  status=$$?; cat $(BUILD)/bad_clock_tree.txt; \
+	  test $$status -eq 1 && grep -q "u_ram/clk is -.* ps ahead of its launching registers" $(BUILD)/bad_clock_tree.txt \
+	    && echo "the bad clock tree failed, as it must"
+
+cts: $(BUILD)/4_1_cts.odb $(BUILD)/reports/4_1_cts_func.txt $(BUILD)/reports/4_1_cts_shift.txt
+
+# ROUTING
+$(eval $(call layout_stage,5_1_grt,4_1_cts.odb,))
+$(eval $(call stage_reports,5_1_grt,global_route))
+
+$(eval $(call layout_stage,5_2_drt,5_1_grt.odb,))
+$(eval $(call stage_reports,5_2_drt,extracted))
+
+# The SRAM branches are sized again on the extracted wires of the route.
+$(eval $(call layout_stage,5_3_trim,5_2_drt.odb,flow/macro_clocks.tcl))
+$(eval $(call stage_reports,5_3_trim,extracted))
+
+route: $(BUILD)/5_1_grt.odb $(BUILD)/reports/5_1_grt_func.txt $(BUILD)/reports/5_1_grt_shift.txt \
+  $(BUILD)/5_2_drt.odb $(BUILD)/reports/5_2_drt_func.txt $(BUILD)/reports/5_2_drt_shift.txt \
+  $(BUILD)/5_3_trim.odb $(BUILD)/reports/5_3_trim_func.txt $(BUILD)/reports/5_3_trim_shift.txt
+
+# FILL AND FINAL LAYOUT
+$(eval $(call layout_stage,6_1_fill,5_3_trim.odb,))
+$(eval $(call stage_reports,6_1_fill,extracted))
+
+$(BUILD)/6_final.def: $(BUILD)/6_1_fill.odb
+	@test -f $@
+
+$(BUILD)/$(DESIGN)_routed.png: $(BUILD)/6_final.def flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/6_final.def PICTURE=$@ \
+	  openroad -exit -no_splash flow/route_picture.tcl > $(BUILD)/logs/route_picture.log 2>&1
+
+final: cts route $(BUILD)/6_final.def $(BUILD)/reports/6_1_fill_func.txt $(BUILD)/reports/6_1_fill_shift.txt \
+  $(BUILD)/$(DESIGN)_routed.png
+
+# GDS
+# The cells' layouts merge into the final DEF with the platform's layer map. The SRAM views
+# have no layout, so their cells stay empty.
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py $(BUILD)/6_final.def $@ --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --cells $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  > $(BUILD)/logs/6_final_gds.log 2>&1 || (cat $(BUILD)/logs/6_final_gds.log; exit 1)
+
+gds: $(BUILD)/6_final.gds
 
 # PLACED TIMING AND PICTURE
 $(eval $(call stamp,3_4_report,$(BUILD)/3_3_dplace.odb flow/3_4_report.tcl tools/hooks/3_4_report.tcl $(LAYOUT_COMMON)))

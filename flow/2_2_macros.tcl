@@ -46,7 +46,10 @@ foreach box $boxes {
 
 # ROWS
 # Rows are cut around macros and keep-outs; a piece under 14 um gets no tap, so it is dropped.
+# A row stops one M1 spacing short of a macro, because a rail that ends on the macro's edge
+# touches its M1 obstruction.
 set min_piece [expr {round(14.0 * $dbu)}]
+set clearance [[[[ord::get_db] getTech] findLayer M1] getSpacing]
 foreach row [$block getRows] {
   set site [$row getSite]
   set site_width [$site getWidth]
@@ -62,8 +65,8 @@ foreach row [$block getRows] {
         lappend cut $piece
         continue
       }
-      set left_end [expr {[$box xMin] + (($x1 - [$box xMin]) / $site_width) * $site_width}]
-      set right_start [expr {[$box xMin] + (($x2 - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+      set left_end [expr {[$box xMin] + (($x1 - $clearance - [$box xMin]) / $site_width) * $site_width}]
+      set right_start [expr {[$box xMin] + (($x2 + $clearance - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
       if {$left_end > $start} { lappend cut [list $start $left_end] }
       if {$right_start < $end} { lappend cut [list $right_start $end] }
     }

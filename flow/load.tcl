@@ -3,8 +3,20 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+
+# A stage that times several corners names them first, each with the variable that lists its
+# libraries (corners {slow SLOW_LIBS fast FAST_LIBS}); the others read the slow corner alone.
+if {[info exists corners]} {
+  define_corners {*}[dict keys $corners]
+  dict for {corner libs} $corners {
+    foreach lib [concat $::env($libs) $::env(MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
 }
 
 # DESIGN

@@ -9,8 +9,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 0.5 -pitch 10.8 -offset 2.7
 
 # The M8 straps lie midway between two rails: an M8 strap above a rail would cut that rail
-# off from every stacked via along its length.
-add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 0.19 -pitch 10.8 -offset 2.795
+# off from every stacked via along its length. The offset places a strap's centre, so that it
+# keeps 75 nm from the M8 pads of the stacks on both rails.
+add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 0.19 -pitch 10.8 -offset 2.835
 
 # Stacks of two cut columns keep the vertical signal layers open between them. The cut pitch
 # of 0.114 um holds V6 to V8 spacing, which the default arrays break.

@@ -48,3 +48,43 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 0.100
      - not routed
      - 12,448 placed, 5,899 macros
+   * - `02_clock_tree <02_clock_tree.rst>`_ (70,073 cells)
+     - clock tree and repair
+     - +20.6
+     - 0
+     - +9.3
+     - not routed
+     - not routed
+     - 13,052 placed, 5,899 macros
+   * - `03_route <03_route.rst>`_ (earlier snapshot), first detailed route
+     - detailed route, stopped
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 1,133 markers on the supply grid and rails
+     - not judged
+   * - `03_route <03_route.rst>`_ (70,073 cells)
+     - global route and repair
+     - +13.3
+     - 0
+     - +8.9
+     - 0
+     - not routed
+     - 13,168 placed, 5,899 macros
+   * - `03_route <03_route.rst>`_ (70,073 cells)
+     - detailed route, SRAM branch sizing, fill
+     - +22.1 (extracted)
+     - 0
+     - +7.6 (extracted)
+     - 0
+     - 0 (router)
+     - 13,168 placed, 5,899 macros
+   * - `03_route <03_route.rst>`_ (70,073 cells), sign-off slack, clocks and electrical
+     - fill, final DEF and GDS
+     - +38.9
+     - 0
+     - +7.1
+     - 0
+     - 0 (router); decks not run
+     - 13,168 placed, 5,899 macros

@@ -9,6 +9,7 @@ workload = "test=workload"
 [files]
 synth = "build/prach/1_synth.v"
 def = "build/prach/6_final.def"
+gds = "build/prach/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,438 @@
+# MACRO CLOCK PINS
+# The tree builder would give the SRAMs a tree of their own, balanced apart from the registers,
+# so their clock pins come off before the tree is built. It returns {instance {iterm net ..} ..}.
+proc detach_macro_clocks {} {
+  set detached {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || ![is_clock_pin $iterm]} continue
+      dict lappend detached $inst $iterm [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+  return $detached
+}
+
+# TIMING QUERIES
+proc is_clock_pin {iterm} {
+  get_property [sta_pin $iterm] is_clock
+}
+
+proc sta_pin {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Rising clock arrival at a pin in one scene, midway between early and late, in ps.
+proc clock_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock edge reaches [get_full_name $pin] in $scene"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc mean_arrival {pins scene} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $scene]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# Clock pins of the registers that drive the macro's inputs, through buffers and inverters.
+proc launching_registers {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set nets [list [$iterm getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set source [$driver getInst]
+      set master [$source getMaster]
+      if {[$master isSequential]} {
+        foreach pin [$source getITerms] {
+          if {[$pin isInputSignal] && [get_property [sta_pin $pin] is_register_clock]} { dict set found [$source getName] [sta_pin $pin] }
+        }
+      } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+        foreach pin [$source getITerms] {
+          if {[$pin isInputSignal]} { lappend nets [$pin getNet] }
+        }
+      }
+    }
+  }
+  dict values $found
+}
+
+# BRANCHES
+# Nets that carry the same clock as the given one through buffers alone, not through gates.
+proc tree_nets {net} {
+  set nets {}
+  set open [list $net]
+  while {[llength $open]} {
+    set open [lassign $open net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend open [$pin getNet] }
+      }
+    }
+  }
+  return $nets
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# A chain of buffers from the tap net to the macro's clock pins, or none. The first cell stands
+# at the tap's driver, so that the tap's own loads see no long wire, and the last at the pins.
+# It returns the new instances and nets.
+proc build_branch {name tap iterms masters} {
+  set driver [[$tap getFirstOutput] getInst]
+  lassign [$driver getLocation] x0 y0
+  lassign [pin_center [lindex $iterms 0]] x1 y1
+  set count [llength $masters]
+  set insts {}
+  set nets {}
+  set net $tap
+  set index 0
+  foreach master $masters {
+    set share [expr {$count == 1 ? 0.0 : double($index) / ($count - 1)}]
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${name}_$index]
+    $inst setLocation [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $::block ${name}_$index]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    lappend insts $inst
+    lappend nets $net
+    incr index
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  return [list $insts $nets]
+}
+
+proc remove_branch {branch iterms} {
+  lassign $branch insts nets
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  foreach inst $insts {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
+# The pin whose arrival counts: the macro's own, also where the branch ends on its own gate.
+proc measured_pin {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} { return $iterm }
+  foreach pin [$inst getITerms] {
+    if {![$pin isOutputSignal]} continue
+    foreach load [[$pin getNet] getITerms] {
+      if {[$load isInputSignal]} { return $load }
+    }
+  }
+  return $iterm
+}
+
+# Offsets (registers' mean arrival less the macro's) at every scene.
+proc branch_offsets {iterms registers scenes} {
+  set offsets {}
+  set pin [sta_pin [measured_pin [lindex $iterms 0]]]
+  foreach scene $scenes {
+    dict set offsets $scene [expr {[mean_arrival $registers $scene] - [clock_arrival $pin $scene]}]
+  }
+  return $offsets
+}
+
+# The net at the root of the tree that a clock net belongs to, up through its buffers.
+proc clock_root {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# A macro clocked behind a gate of the logic gets a copy of that gate by its pins, with the
+# same enable inputs, so that its branch can be tapped from the free tree like the others.
+# It returns the copy's clock pin, where the branch ends, and the root net of the free tree.
+proc copy_gate {inst iterms net} {
+  set gate [[$net getFirstOutput] getInst]
+  set name "[string map {/ _ . _} [$inst getName]]_clock_gate"
+
+  # The macro's clock pins (25 fF each) are far too much load for an ICGx1, so the copy takes
+  # the x4 size of the same gate.
+  set master [[ord::get_db] findMaster [regsub {x[0-9]+(p[0-9]+)?(DC)?_} [[$gate getMaster] getName] {x4_}]]
+  if {$master eq "NULL"} { set master [$gate getMaster] }
+  set copy [odb::dbInst_create $::block $master $name]
+  lassign [pin_center [lindex $iterms 0]] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  set clock NULL
+  foreach pin [$gate getITerms] {
+    if {![$pin isInputSignal]} continue
+    if {[is_clock_pin $pin]} {
+      set clock [$copy findITerm [[$pin getMTerm] getName]]
+      set root [clock_root [$pin getNet]]
+    } else {
+      [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+    }
+  }
+  set gated [odb::dbNet_create $::block $name]
+  $gated setSigType CLOCK
+  foreach pin [$copy getITerms] {
+    if {[$pin isOutputSignal]} { $pin connect $gated }
+  }
+  foreach iterm $iterms {
+    $iterm connect $gated
+  }
+  list $clock $root
+}
+
+# One trial branch: its miss from the aim at the worst scene, its offsets, and the macro's
+# arrival at the slow scene.
+proc try_branch {name tap iterms chain registers scenes aim} {
+  set branch [build_branch $name $tap $iterms $chain]
+  estimate_parasitics -placement
+  set offsets [branch_offsets $iterms $registers $scenes]
+  set arrival [clock_arrival [sta_pin [measured_pin [lindex $iterms 0]]] [lindex $scenes 0]]
+  remove_branch $branch $iterms
+  set miss [tcl::mathfunc::max {*}[lmap {scene offset} $offsets { expr {abs($offset - $aim)} }]]
+  list $miss $offsets $arrival
+}
+
+# Each macro is tried on nets of its own clock within reach, straight where one lies within
+# 40 um, or through a strong LVT buffer or chains of RVT buffers, and keeps the branch whose
+# offset lies nearest the aim at its worst scene. RVT cells slow down more from the fast to the
+# slow corner than the LVT tree does, so a chain tapped higher in the tree holds its offset
+# better across the corners. The taps are the two nearest nets in each 25 ps band of arrival,
+# and a chain is left out where the delay that it had from the tap nearest in distance misses
+# the band by over 40 ps.
+proc search_branch {inst iterms net scenes aim reach} {
+  set registers [launching_registers [[measured_pin [lindex $iterms 0]] getInst]]
+  if {![llength $registers]} { error "no register launches into [$inst getName]" }
+  lassign [pin_center [lindex $iterms 0]] x y
+  set slow [lindex $scenes 0]
+  set target [expr {[mean_arrival $registers $slow] - $aim}]
+
+  set bands {}
+  foreach tap [tree_nets $net] {
+    set driver [$tap getFirstOutput]
+    if {$driver eq "NULL" || [$tap getName] in $::branch_nets} continue
+    lassign [[$driver getInst] getLocation] tap_x tap_y
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double([$::block getDbUnitsPerMicron])}]
+    set arrival [clock_arrival [sta_pin $driver] $slow]
+    if {$distance > $reach || $arrival > $target} continue
+    dict lappend bands [expr {int(($target - $arrival) / 25.0)}] [list $distance $arrival $tap]
+  }
+  if {![dict size $bands]} { error "no clock net of [$inst getName] lies within $reach um" }
+  set taps {}
+  foreach band [dict values $bands] {
+    lappend taps {*}[lrange [lsort -real -index 0 $band] 0 1]
+  }
+
+  set chains {
+    {}
+    {BUFx12f_ASAP7_75t_L}
+    {BUFx6f_ASAP7_75t_R}
+    {BUFx4_ASAP7_75t_R}
+    {BUFx6f_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+    {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+    {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+    {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+    {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+    {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+  }
+  set name "[string map {/ _ . _} [$inst getName]]_clock"
+  set best {}
+  set seen {}
+  set trials 0
+  foreach entry [lsort -real -index 0 $taps] {
+    lassign $entry distance tap_arrival tap
+    foreach chain $chains {
+      if {![llength $chain] && $distance > 40.0} continue
+      if {[dict exists $seen $chain]} {
+        set delay [lindex [lsort -real -index 0 [lmap sample [dict get $seen $chain] {
+          list [expr {abs([lindex $sample 0] - $distance)}] [lindex $sample 1]
+        }]] 0 1]
+        if {abs($tap_arrival + $delay - $target) > 40.0} continue
+      }
+      lassign [try_branch $name $tap $iterms $chain $registers $scenes $aim] miss offsets arrival
+      incr trials
+      dict lappend seen $chain [list $distance [expr {$arrival - $tap_arrival}]]
+      if {![llength $best] || $miss < [lindex $best 0]} { set best [list $miss $tap $chain $offsets] }
+    }
+  }
+  lassign $best miss tap chain offsets
+  puts "[$inst getName]: $trials branches tried on [llength $taps] taps"
+  list $tap $chain $registers $offsets $miss
+}
+
+# The chosen branch is then trimmed: each of its cells takes in turn the size and threshold
+# that bring the offsets nearest the aims, a dict of scene and offset, while that gains. Where
+# the macro is still over 3 ps early at every scene, a buffer is put at the head of the branch
+# and all are sized again, and it stays if that gains. It returns the branch, its cells'
+# masters, the offsets and the miss.
+proc trim_branch {branch iterms registers aims} {
+  set scenes [dict keys $aims]
+  set measure {
+    set offsets [branch_offsets $iterms $registers $scenes]
+    set miss [tcl::mathfunc::max {*}[lmap {scene offset} $offsets { expr {abs($offset - [dict get $aims $scene])} }]]
+  }
+  eval $measure
+  size_branch $branch $measure
+  eval $measure
+  set early [tcl::mathfunc::min {*}[lmap {scene offset} $offsets { expr {$offset - [dict get $aims $scene]} }]]
+  if {$early > 3.0 && [llength [lindex $branch 0]]} {
+    set before $miss
+    lassign $branch insts nets
+    set first [lindex $insts 0]
+    set input [$first findITerm A]
+    set tap [$input getNet]
+    set head [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "[$first getName]_head"]
+    $head setLocation {*}[$first getLocation]
+    $head setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block "[$first getName]_head"]
+    $net setSigType CLOCK
+    $input disconnect
+    [$head findITerm A] connect $tap
+    [$head findITerm Y] connect $net
+    $input connect $net
+    set longer [list [linsert $insts 0 $head] [linsert $nets 0 $net]]
+    size_branch $longer $measure
+    eval $measure
+    if {$miss < $before} {
+      set branch $longer
+    } else {
+      $input disconnect
+      odb::dbInst_destroy $head
+      odb::dbNet_destroy $net
+      $input connect $tap
+      size_branch $branch $measure
+    }
+  }
+  eval $measure
+  list $branch [lmap cell [lindex $branch 0] { [$cell getMaster] getName }] $offsets $miss
+}
+
+# Each cell of a branch takes in turn the master that lowers the miss, in two passes.
+proc size_branch {branch measure} {
+  set masters {
+    BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+    BUFx8_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  }
+  uplevel 1 $measure
+  upvar 1 miss miss
+  foreach pass {1 2} {
+    set start $miss
+    foreach cell [lindex $branch 0] {
+      set kept [[$cell getMaster] getName]
+      foreach master $masters {
+        if {$master eq $kept} continue
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        set before $miss
+        uplevel 1 $measure
+        if {$miss < $before} {
+          set kept $master
+        } else {
+          $cell swapMaster [[ord::get_db] findMaster $kept]
+          set miss $before
+        }
+      }
+    }
+    if {$start - $miss < 1.0} break
+  }
+}
+
+# Macros hang one after the other. Two branches on one tap slow each other, so each branch is
+# then timed again with all the others in place, and searched anew if it has moved off.
+proc hang_macros {detached scenes aim reach} {
+  set ::branch_nets {}
+  set branches {}
+  set choices {}
+  set targets {}
+  set roots {}
+  foreach round {1 2} {
+    dict for {inst pins} $detached {
+      set iterms [dict keys $pins]
+      set net [lindex [dict values $pins] 0]
+      set driver [$net getFirstOutput]
+      if {$round == 1 && $driver ne "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+        lassign [copy_gate $inst $iterms $net] clock net
+        dict set targets $inst $clock
+        dict set roots $inst $net
+      }
+      if {[dict exists $targets $inst]} {
+        set iterms [list [dict get $targets $inst]]
+        set net [dict get $roots $inst]
+      }
+      if {$round == 2} {
+        lassign [dict get $choices $inst] tap chain registers found
+        set offsets [branch_offsets $iterms $registers $scenes]
+        set miss [tcl::mathfunc::max {*}[lmap {scene offset} $offsets { expr {abs($offset - $aim)} }]]
+        if {$miss <= $found + 2.0} continue
+        set old [dict get $branches $inst]
+        set names [lmap old_net [lindex $old 1] { $old_net getName }]
+        remove_branch $old $iterms
+        set ::branch_nets [lmap name $::branch_nets { if {$name in $names} continue; set name }]
+      }
+      lassign [search_branch $inst $iterms $net $scenes $aim $reach] tap chain registers offsets miss
+      set branch [build_branch "[string map {/ _ . _} [$inst getName]]_clock" $tap $iterms $chain]
+      set aims [dict create {*}[concat {*}[lmap scene $scenes { list $scene $aim }]]]
+      lassign [trim_branch $branch $iterms $registers $aims] branch chain offsets miss
+      lappend ::branch_nets {*}[lmap new_net [lindex $branch 1] { $new_net getName }]
+      dict set branches $inst $branch
+      dict set choices $inst [list [$tap getName] $chain $registers $miss]
+      puts [format "%s, round %d: %s, %s, %s" [$inst getName] $round [$tap getName] $chain \
+        [join [lmap {scene offset} $offsets { format "%s %.1f" $scene $offset }] ", "]]
+    }
+  }
+
+  # Repairs may size or remove cells that were placed by hand, unless they are kept.
+  foreach clock [dict values $targets] {
+    set_dont_touch [get_cells [[$clock getInst] getName]]
+  }
+  dict for {inst branch} $branches {
+    foreach cell [lindex $branch 0] {
+      set_dont_touch [get_cells [$cell getName]]
+    }
+    foreach net [lindex $branch 1] {
+      set_dont_touch [get_nets [$net getName]]
+    }
+  }
+  return $choices
+}
+
+# The branch of a macro in a saved layout: its cells and nets from the tap to the pins, found
+# by the names that hang_macros gave them.
+proc find_branch {inst iterm} {
+  set name "[string map {/ _ . _} [$inst getName]]_clock_"
+  set cells {}
+  set nets {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [string match $name* [$net getName]]} {
+    set driver [[$net getFirstOutput] getInst]
+    set nets [linsert $nets 0 $net]
+    if {[regexp {^BUF} [[$driver getMaster] getName]]} {
+      set cells [linsert $cells 0 $driver]
+      set net [[$driver findITerm A] getNet]
+    } else {
+      set net [[lindex [lmap pin [$driver getITerms] { if {[$pin isInputSignal] && [is_clock_pin $pin]} { set pin } else continue }] 0] getNet]
+    }
+  }
+  list $cells $nets
+}
