@@ -70,7 +70,7 @@ endef
 POWER_CASES = tests/cases/power
 
 # The power script passes on the good reports, and each bad case differs from them in one file.
-check-scripts-fail:
+check-scripts-fail: check-clock-tree-fails
 	$(PYTHON) scripts/power_ratios.py --full $(POWER_CASES)/full.json --half $(POWER_CASES)/half.json \
 	  --idle $(POWER_CASES)/idle.json
 	$(call expect_failure,scan_shift,$(PYTHON) scripts/scan_shift.py tests/cases/scan_broken_chain.v \
@@ -88,7 +88,8 @@ check-scripts-fail:
 
 # SIGN-OFF
 # Every step runs, each with its own log, and the target fails at the end if one of them failed.
-SIGNOFF_STEPS = signoff-run signoff-power check-power-ratios check-scan check-four-state check-vt-share check-utilization
+SIGNOFF_STEPS = signoff-run signoff-power check-power-ratios check-routed-clock-tree check-scan check-four-state \
+  check-vt-share check-utilization
 
 # signoff_step TARGET
 define signoff_step
