@@ -109,7 +109,7 @@ proc build_branch {name tap iterms masters} {
     $inst setLocation [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $::block ${name}_$index]
+    set net [odb::dbNet_create $::block ${name}_${index}_net]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     lappend insts $inst
@@ -191,7 +191,7 @@ proc copy_gate {inst iterms net} {
       [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
     }
   }
-  set gated [odb::dbNet_create $::block $name]
+  set gated [odb::dbNet_create $::block ${name}_net]
   $gated setSigType CLOCK
   foreach pin [$copy getITerms] {
     if {[$pin isOutputSignal]} { $pin connect $gated }
@@ -305,7 +305,7 @@ proc trim_branch {branch iterms registers aims} {
     set head [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "[$first getName]_head"]
     $head setLocation {*}[$first getLocation]
     $head setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block "[$first getName]_head"]
+    set net [odb::dbNet_create $::block "[$first getName]_head_net"]
     $net setSigType CLOCK
     $input disconnect
     [$head findITerm A] connect $tap
