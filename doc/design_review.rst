@@ -62,8 +62,9 @@ second reading of the plan, after the specification had been written.
        and a later SRAM clock makes it worse.
      - high
      - SRAM clock pins are tapped 30 to 40 ps before their launching registers.
-     - Clock-tree report of each SRAM clock pin against its launching registers, and sign-off
-       hold at FF (not yet run: the layout has not reached the clock tree).
+     - The clock-tree check (``make check-routed-clock-tree``) holds each SRAM clock pin 30 to
+       40 ps ahead of its launching registers at SS, TT and FF on the routed layout (30.9 to
+       40.0 ps in run 03), and sign-off's hold check at FF.
    * - R8
      - A 10 um channel between the two SRAMs of a pair, with halos on both sides, leaves no rows
        for the pair's muxes and registers.

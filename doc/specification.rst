@@ -246,7 +246,8 @@ and each listed user j, it first estimates the gain from the residual as it stan
     g(a,j) = (acc * 7544 + 2**19) >> 20             each component, 18 bits
 
 7544 is round(2**20 / 139), so g is the mean of p, and equals the user's complex gain in Q1.15
-up to rounding. The accumulator cannot overflow (|p| <= 65536, 139 terms), so the 32-bit
+up to rounding. The accumulator cannot overflow (the magnitude of p is at most 65536, over 139
+terms), so the 32-bit
 saturation of sums never acts on it. Both users' gains come from the residual of the search that
 found them.
 

@@ -5,11 +5,12 @@ design = "design.json"
 # and idle runs with -D workload=test=halfload or test=idle.
 [vars]
 workload = "test=workload"
+build = "build/prach"            # -D build=FOLDER judges a layout built elsewhere
 
 [files]
-synth = "build/prach/1_synth.v"
-def = "build/prach/6_final.def"
-gds = "build/prach/6_final.gds"
+synth = "$build/1_synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -35,3 +36,8 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]"]
+reason = "bits 31:28 of a report beat are 0 in both beat formats (interface specification, Reports)"
