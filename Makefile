@@ -125,7 +125,7 @@ route: $(BUILD)/5_1_grt.odb $(BUILD)/reports/5_1_grt_func.txt $(BUILD)/reports/5
 $(eval $(call layout_stage,6_1_fill,5_3_trim.odb,))
 $(eval $(call stage_reports,6_1_fill,extracted))
 
-$(BUILD)/6_final.def: $(BUILD)/6_1_fill.odb
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_1_fill.odb
 	@test -f $@
 
 $(BUILD)/$(DESIGN)_routed.png: $(BUILD)/6_final.def flow/route_picture.tcl

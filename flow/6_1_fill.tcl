@@ -10,6 +10,7 @@ check_placement -verbose
 
 save_stage 6_1_fill
 write_def $build/6_final.def
+write_verilog $build/6_final.v
 
 # PARASITICS
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
