@@ -47,6 +47,11 @@ and the RTL comparison, crossings, LVS, routing, and timing in both modes at SS,
    * - wire, vias, router markers
      - 418,525 um, 751,986, 0
 
+The two further power runs on the same layout, with the half-load and idle bench runs as
+workloads, gave 76.4 mW and 57.3 mW. Without the macros the standard cells take 33.16 mW at
+full load, 17.26 mW at half load (52.0%) and 0.65 mW at idle (2.0%), against the
+specification's 60% and 15%.
+
 Diagnosis and what follows
 --------------------------
 

@@ -21,8 +21,10 @@ def standard_cell_power(name, path, failures):
         failures.append(f"{name}: the power check ended {power.get('status')} in {path}")
         return None
 
+    # The check's own figures hold each value under "value"; the report's list holds it bare.
     figures = dict(report.get("figures", {}))
-    figures.update(power.get("figures", {}))
+    for figure, entry in power.get("figures", {}).items():
+        figures[figure] = entry.get("value") if isinstance(entry, dict) else entry
     values = []
     for figure in ("power_mw", "macro_power_mw"):
         if not isinstance(figures.get(figure), (int, float)):
