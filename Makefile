@@ -183,3 +183,4 @@ flow-ci: check-floorplan check-floorplan-fails
 include mk/ci.mk
 include mk/signoff.mk
 include mk/docs.mk
+include mk/views.mk

@@ -59,7 +59,31 @@ SRAMs at 4 mW each and the PDP register file at 2 mW.
 Views
 -----
 
-The Makefile builds the layout views from the committed sources. Synthesis, floorplan and
-placement are complete at the trial netlist; the clock tree, routing and the hand-off views
-(GDS, LEF, Liberty per corner, netlist, SPEF and constraints) follow at RTL freeze. The
-README's table says which targets are measured so far.
+``make views`` builds the hand-off views into ``build/prach/views/`` from the final layout, and
+reads each of them back.
+
+==========================================  ==========================================================
+view                                        contents
+==========================================  ==========================================================
+``prach.gds``                               the final layout with the standard cells merged in; the
+                                            SRAM cells are empty, as the kit's macros are
+``prach.lef``                               the abstract: signal pins on M4 and M5, VDD and VSS as
+                                            pins on their M8 and M9 straps, M1 to M7 obstructed over
+                                            the whole block
+``prach_SS.lib``, ``_TT.lib``, ``_FF.lib``  timing models, one per corner, each written with that
+                                            corner's libraries alone and the extracted parasitics,
+                                            without the port driving cell in any arc
+``prach.v``                                 the final netlist, without supply connections
+``prach.spef``                              the parasitics; the kit's extraction rules have one
+                                            corner, so one file serves every corner
+``prach.sdc``                               the functional constraints as signed off; they source the
+                                            sign-off command's helper that places the port budgets at
+                                            the mean clock arrival
+==========================================  ==========================================================
+
+The router reads the abstract back, and its pins must equal the block's ports. A check script
+then confirms that every view is present and not empty, that the LEF's signal pins equal the
+netlist's ports, that each Liberty file has the clock and every port, and that the
+clock-to-output of ``m_axis_tvalid`` rises from FF to TT to SS (237.5, 313.0 and 444.8 ps on the
+layout of sign-off run 04). In the models ``scan_en`` is held at 0, so it has a capacitance but
+no arcs.

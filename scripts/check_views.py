@@ -1,0 +1,152 @@
+#!/usr/bin/env python3
+import argparse
+import gzip
+import re
+import sys
+from pathlib import Path
+
+parser = argparse.ArgumentParser()
+parser.add_argument("views", type=Path, help="folder of the hand-off views")
+parser.add_argument("--name", required=True, help="file name of the views")
+parser.add_argument("--top", required=True, help="cell name of the block")
+parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"], help="corners of the Liberty views")
+parser.add_argument("--output", default="m_axis_tvalid", help="output whose clock-to-output is compared")
+parser.add_argument("--clock", default="clk")
+args = parser.parse_args()
+
+failures = []
+
+
+def fail(text):
+    failures.append(text)
+    print(f"FAIL {text}")
+
+
+def expand(name, msb, lsb):
+    if not msb:
+        return [name]
+    low, high = sorted((int(msb), int(lsb)))
+    return [f"{name}[{bit}]" for bit in range(low, high + 1)]
+
+
+# FILES
+files = {kind: args.views / f"{args.name}.{kind}" for kind in ("gds", "lef", "v", "spef", "sdc")}
+files.update({corner: args.views / f"{args.name}_{corner}.lib" for corner in args.corners})
+present = {}
+for kind, path in files.items():
+    if not path.is_file():
+        fail(f"{path} is missing")
+    elif path.stat().st_size == 0:
+        fail(f"{path} is empty")
+    else:
+        present[kind] = path
+
+# NETLIST PORTS
+ports = set()
+if "v" in present:
+    text = present["v"].read_text()
+    module = re.search(rf"^module\s+{re.escape(args.top)}\b(.*?)^endmodule", text, re.S | re.M)
+    if not module:
+        fail(f"the netlist has no module {args.top}")
+    else:
+        for direction, msb, lsb, names in re.findall(
+                r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", module.group(1), re.M):
+            for name in names.split(","):
+                ports.update(expand(name.strip().lstrip("\\"), msb, lsb))
+        print(f"netlist: {len(ports)} ports")
+
+# ABSTRACT
+if "lef" in present:
+    text = present["lef"].read_text()
+    macro = re.search(rf"^MACRO\s+{re.escape(args.top)}\s*$(.*?)^END\s+{re.escape(args.top)}\s*$", text, re.S | re.M)
+    if not macro:
+        fail(f"the LEF has no macro {args.top}")
+    else:
+        signal_pins = set()
+        supply_layers = {}
+        for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", macro.group(1), re.S | re.M):
+            use = re.search(r"USE\s+(\w+)", body)
+            layers = set(re.findall(r"LAYER\s+(\S+)", body))
+            if not layers:
+                fail(f"LEF pin {name} has no shape")
+            if use and use.group(1) in ("POWER", "GROUND"):
+                supply_layers[name] = layers
+            else:
+                signal_pins.add(name)
+        for name in sorted(signal_pins - ports):
+            fail(f"LEF pin {name} is not a port of the netlist")
+        for name in sorted(ports - signal_pins):
+            fail(f"port {name} of the netlist is not a pin of the LEF")
+        for name in ("VDD", "VSS"):
+            if name not in supply_layers:
+                fail(f"the LEF has no supply pin {name}")
+        obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", macro.group(1), re.S | re.M)
+        blocked = set(re.findall(r"LAYER\s+(\S+)", obstruction.group(1))) if obstruction else set()
+        for layer in [f"M{number}" for number in range(1, 8)]:
+            if layer not in blocked:
+                fail(f"the LEF leaves {layer} open over the block")
+        print(f"LEF: {len(signal_pins)} signal pins, supply on {sorted(set().union(*supply_layers.values()))}, "
+              f"blockage on {sorted(blocked)}")
+
+# LIBERTY
+delays = {}
+for corner in args.corners:
+    if corner not in present:
+        continue
+    path = present[corner]
+    text = (gzip.open(path, "rt") if path.suffix == ".gz" else open(path)).read()
+    if not re.search(rf'cell\s*\(\s*"?{re.escape(args.top)}"?\s*\)', text):
+        fail(f"{path.name} has no cell {args.top}")
+    pins = {}
+    for match in re.finditer(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text, re.M):
+        pins[match.group(1)] = match.end()
+    if args.clock not in pins:
+        fail(f"{path.name} has no clock pin {args.clock}")
+    else:
+        head = text[pins[args.clock]:pins[args.clock] + 400]
+        if not re.search(r"clock\s*:\s*true", head):
+            fail(f"{path.name} does not mark {args.clock} as a clock")
+    for name in sorted(ports - set(pins)):
+        fail(f"{path.name} lacks port {name}")
+    if args.output in pins:
+        start = pins[args.output]
+        following = [offset for offset in pins.values() if offset > start]
+        body = text[start:min(following) if following else len(text)]
+        first = [float(value) for value in re.findall(r'cell_(?:rise|fall)\s*\(\w+\)\s*\{\s*values\s*\(\s*"([-\d.]+)', body)]
+        if first:
+            delays[corner] = max(first)
+            print(f"{path.name}: {args.output} clock-to-output {delays[corner]:.1f} ps")
+        else:
+            fail(f"{path.name} has no clock-to-output arc on {args.output}")
+    else:
+        fail(f"{path.name} lacks port {args.output}")
+
+# CORNER ORDER
+order = [corner for corner in ("FF", "TT", "SS") if corner in delays]
+if len(order) == 3 and not delays["FF"] < delays["TT"] < delays["SS"]:
+    fail(f"{args.output} clock-to-output is not ordered FF < TT < SS: "
+         + ", ".join(f"{corner} {delays[corner]:.1f} ps" for corner in order))
+
+# PARASITICS
+if "spef" in present:
+    with open(present["spef"]) as handle:
+        header = "".join(next(handle, "") for _ in range(40))
+    design = re.search(r'^\*DESIGN\s+"([^"]*)"', header, re.M)
+    if not design or design.group(1) != args.top:
+        fail(f"the SPEF is not of {args.top}")
+
+# CONSTRAINTS
+if "sdc" in present:
+    if not re.search(rf"create_clock\b.*get_ports\s+{re.escape(args.clock)}\b", present["sdc"].read_text()):
+        fail(f"the SDC creates no clock on port {args.clock}")
+
+# LAYOUT
+if "gds" in present:
+    with open(present["gds"], "rb") as handle:
+        if handle.read(4) != b"\x00\x06\x00\x02":
+            fail("the GDS does not start with a header record")
+
+if failures:
+    print(f"{len(failures)} failures")
+    sys.exit(1)
+print("views: PASS")
