@@ -88,3 +88,27 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 0
      - 0 (router); decks not run
      - 13,168 placed, 5,899 macros
+   * - `04_first_signoff <04_first_signoff.rst>`_ (70,064 cells), whole sign-off run, SIGNOFF FAIL
+     - fill, final DEF and GDS
+     - +38.9
+     - 0
+     - +7.1
+     - 0
+     - 234 judged deck markers (M7.W.2 110, V1.S.3 124, in 69 windows); drop 3.29% VDD, 3.51% VSS
+     - 13,046 placed, 5,899 macros
+   * - `05_power_grid <05_power_grid.rst>`_ (70,073 cells), M9 straps at 5.4 um, before the deck fixes
+     - sign-off IR drop
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not run; drop 1.22% VDD, 1.54% VSS
+     - 13,168 placed, 5,899 macros
+   * - `05_power_grid <05_power_grid.rst>`_ (70,073 cells), sign-off ir, drc, routing, macros, grid, slack, clocks
+     - fill, final DEF and GDS
+     - +43.1
+     - 0
+     - +5.8
+     - 0
+     - 0 judged deck markers (69 windows); drop 1.22% VDD, 1.54% VSS
+     - 13,168 placed, 5,899 macros
