@@ -112,3 +112,11 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 0
      - 0 judged deck markers (69 windows); drop 1.22% VDD, 1.54% VSS
      - 13,168 placed, 5,899 macros
+   * - `06_signoff_pass <06_signoff_pass.rst>`_ (70,064 cells), runs 06 (--record) and 07, SIGNOFF PASS
+     - fill, final DEF and GDS
+     - +43.1
+     - 0
+     - +5.8
+     - 0
+     - 0 judged deck markers (69 windows), LVS clean; drop 1.22% VDD, 1.54% VSS
+     - 13,046 placed, 5,899 macros
