@@ -84,6 +84,6 @@ view                                        contents
 The router reads the abstract back, and its pins must equal the block's ports. A check script
 then confirms that every view is present and not empty, that the LEF's signal pins equal the
 netlist's ports, that each Liberty file has the clock and every port, and that the
-clock-to-output of ``m_axis_tvalid`` rises from FF to TT to SS (237.5, 313.0 and 444.8 ps on the
-layout of sign-off run 04). In the models ``scan_en`` is held at 0, so it has a capacitance but
+clock-to-output of ``m_axis_tvalid`` rises from FF to TT to SS (243.6, 321.6 and 458.2 ps on the
+signed-off layout of run 07). In the models ``scan_en`` is held at 0, so it has a capacitance but
 no arcs.
