@@ -30,6 +30,7 @@ PIN_SIDE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
 
 # A routed segment with two points is a wire, and one point with a via name is a via.
 # DRCFILL pads belong to via stacks.
+SEGMENT = re.compile(r"(?:ROUTED|NEW)\s+(M\d+)\s+\d+(?!\s+\+\s+SHAPE\s+DRCFILL)(?:\s+\+\s+SHAPE\s+\S+)?\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\*|-?\d+)\s+(\*|-?\d+)")
 WIRE = re.compile(r"(?:ROUTED|NEW)\s+(M\d+)\s+\d++(?!\s+\+\s+SHAPE\s+DRCFILL)(?:\s+\+\s+SHAPE\s+\S+)?\s+\(\s*-?\d+\s+-?\d+\s*\)\s+\(")
 
 
@@ -97,9 +98,18 @@ class Def:
             if "PLACEMENT" in statement:
                 for rect in re.finditer(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
                     self.blockages.append(self.box(rect.groups()))
+        # A supply segment shorter than a micron on a layer between the rails and the straps is
+        # the pad of a via stack (the grid lengthens the M2 pads of its rail stacks), not a strap.
         self.special_layers = set()
         for statement in self.section(text, "SPECIALNETS"):
-            self.special_layers.update(re.findall(WIRE, statement))
+            for segment in re.finditer(SEGMENT, statement):
+                layer = segment.group(1)
+                x1, y1 = int(segment.group(2)), int(segment.group(3))
+                x2 = x1 if segment.group(4) == "*" else int(segment.group(4))
+                y2 = y1 if segment.group(5) == "*" else int(segment.group(5))
+                length = (abs(x2 - x1) + abs(y2 - y1)) / self.dbu
+                if layer in POWER_LAYERS or layer == RAIL_LAYER or length >= 1.0:
+                    self.special_layers.add(layer)
         self.nets = {}
         self.signal_layers = set()
         for statement in self.section(text, "NETS"):
