@@ -2,7 +2,7 @@
 # Slow corner SS (0.63 V, 100 C) for setup, every corner for hold; ASAP7's SS, TT and FF.
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 cells as placed
+cells = 100000                 # ceiling: twice the planned 50,000 cells as placed; one lane synthesizes to about 70,000
 
 [limits]
 ir_drop_pct = 2                # static drop per rail
@@ -70,3 +70,8 @@ max = 36000
 [[goal]]                       # reports leave within 40,000 cycles of the occasion's last input beat
 figure = "bench_max_report_latency_cycles"
 max = 40000
+
+[[goal]]                       # outline fixed at RTL freeze: 3:2 at 53% starting utilization, a 221.94 x 147.96 um die
+figure = "die_area_um2"
+min = 32500
+max = 33000
