@@ -21,9 +21,9 @@ ci-model:
 $(addprefix ci-unit-,$(UNIT_BENCHES)): ci-unit-%:
 	sh tests/unit/run_$*.sh
 
-# Mutants run from the first landing on, coverage from RTL freeze. The partial verdict is
-# the best that a run with --only can give, and anything else fails.
-CI_FUNCTION_CHECKS = lock,design,bench,mutants
+# The RTL is frozen, so coverage runs beside the mutants. The partial verdict is the best that
+# a run with --only can give, and anything else fails.
+CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 ci-function:
 	@mkdir -p $(CI_LOGS)
 	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_LOGS)/function -j $(THREADS) \
