@@ -14,8 +14,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 
 # MODE
-# Scan shift holds the enable high, so every scan flop takes its SI pin and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is timed as a data input at its budget rather than held high, so that the
+# enable tree to every SE pin and clock gate test enable is timed against the shift clock, and
+# the clock passes every gate (a gate whose test enable is held at 1 passes no rising edge in
+# the timer, which would leave its registers untimed).
 
 # The tester holds the reset inactive for the whole shift, so no reset path is timed in this mode.
 set_case_analysis 1 [get_ports rst_n]
