@@ -69,13 +69,13 @@ TYPICAL_LIBS = $(call corner_libs,TT)
 MIN_CLOCK_LAYER = M4
 export TYPICAL_LIBS MIN_CLOCK_LAYER
 
-$(eval $(call layout_stage,4_1_cts,3_3_dplace.odb,flow/macro_clocks.tcl))
+$(eval $(call layout_stage,4_1_cts,3_3_dplace.odb,flow/macro_clocks.tcl flow/scan_order.tcl))
 
 # STAGE TIMING
 # Setup at SS and hold at FF in each mode, on the wires that the stage has.
 # stage_reports STAGE, WIRES
 define stage_reports
-$(BUILD)/reports/$(1)_func.txt $(BUILD)/reports/$(1)_shift.txt: $(BUILD)/reports/$(1)_%.txt: $(BUILD)/$(1).odb flow/timing_report.tcl
+$(BUILD)/reports/$(1)_func.txt $(BUILD)/reports/$(1)_shift.txt: $(BUILD)/reports/$(1)_%.txt: $(BUILD)/$(1).odb flow/timing_report.tcl constraints/%.sdc
 	$$(call run_layout_script,flow/timing_report.tcl,$(1)_$$*_report,REPORT_STAGE=$(1) REPORT_MODE=$$* REPORT_WIRES=$(2)) \
 	  || (tail -20 $(BUILD)/logs/$(1)_$$*_report.log; exit 1)
 	@head -4 $$@

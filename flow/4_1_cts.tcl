@@ -41,6 +41,10 @@ estimate_parasitics -placement
 set branches [hang_macros $detached $scenes $macro_offset 200.0]
 detailed_placement
 
+# SCAN ORDER
+source flow/scan_order.tcl
+order_scan_chains $::env(SCAN_CHAINS)
+
 # TIMING REPAIR
 # The constraints count port budgets from the mean clock arrival once the tree is built, so
 # they are read again.

@@ -15,7 +15,8 @@ MACRO_MODELS = sim/fakeram_256x64.v sim/fakeregfile_128x64.v
 POWER_RUNS = workload halfload idle
 
 .PHONY: signoff signoff-run signoff-power $(addprefix signoff-power-,$(POWER_RUNS))
-.PHONY: check-scan check-four-state check-vt-share check-utilization check-power-ratios check-scripts-fail
+.PHONY: check-scan check-four-state check-vt-share check-utilization check-power-ratios check-scripts-fail \
+  check-final-equivalence report-hold-buffers
 
 # WHOLE RUN
 # Only SIGNOFF PASS passes. OPEN exits 0, but leaves misses on the pending list.
@@ -51,6 +52,15 @@ check-four-state:
 check-vt-share: $(FINAL_NETLIST)
 	$(PYTHON) scripts/vt_share.py $<
 
+# The netlist that is handed off is proved equal to the RTL, as the placed one is in CI: scan
+# shift held off and scan_out left out of both designs. An undecided proof fails.
+check-final-equivalence: $(FINAL_NETLIST) $(SYNTH_NETLIST)
+	$(call run_equivalence,$(SIGNOFF_OUT)/equivalence,$(FINAL_NETLIST),$(BUILD)/reports/synth_stages,scan_out,scan_en)
+
+# Hold buffers by the class of path they delay (scan hops, functional, SRAM inputs).
+report-hold-buffers: $(FINAL_NETLIST)
+	$(PYTHON) scripts/hold_buffers.py $< --lef $(SC_LEFS) --json $(SIGNOFF_OUT)/hold_buffers.json
+
 check-utilization: $(FINAL_DEF) $(SYNTH_NETLIST)
 	$(PYTHON) scripts/utilization.py $(FINAL_DEF) --synth $(SYNTH_NETLIST) --lef $(SC_LEFS) $(MACRO_LEFS)
 
@@ -78,6 +88,8 @@ check-scripts-fail: check-clock-tree-fails
 	  --simulator "$(call simulate,prach_scan_tb,1)",^chain 9: bit)
 	$(call expect_failure,four_state,$(PYTHON) scripts/four_state.py --rtl tests/cases/fourstate_unreset_top.sv \
 	  --work $(SCRIPT_CASES)/fourstate --simulator "$(call simulate,prach_fourstate_tb,1)",m_axis_tlast x)
+	$(call expect_failure,hold_buffers,$(PYTHON) scripts/hold_buffers.py tests/cases/hold_buffers_none.v \
+	  --lef $(SC_LEFS),^FAIL tests/cases/hold_buffers_none.v names no hold buffer)
 	$(call expect_failure,vt_share,$(PYTHON) scripts/vt_share.py tests/cases/vt_share_high.v,^FAIL the SLVT share)
 	$(call expect_failure,utilization,$(PYTHON) scripts/utilization.py tests/cases/utilization_square.def \
 	  --synth tests/cases/utilization_synth.v --lef $(SC_LEFS) $(MACRO_LEFS),^FAIL the outline is 1.0000:1)
@@ -89,7 +101,7 @@ check-scripts-fail: check-clock-tree-fails
 # SIGN-OFF
 # Every step runs, each with its own log, and the target fails at the end if one of them failed.
 SIGNOFF_STEPS = signoff-run signoff-power check-power-ratios check-routed-clock-tree check-scan check-four-state \
-  check-vt-share check-utilization
+  check-vt-share check-utilization check-final-equivalence report-hold-buffers
 
 # signoff_step TARGET
 define signoff_step

@@ -1,0 +1,166 @@
+"""Count the hold buffers of a flat netlist by the class of path that they delay.
+
+A hold buffer is a cell whose instance name starts with 'hold' (the name that the layout's
+hold repair gives). Each is followed forward through buffers until the pins it feeds, and it
+counts to the class of those pins:
+
+  scan        the SI pin of a scan flop (a shift path, Q to SI)
+  scan_enable the SE pin of a scan flop or a clock gate's test enable
+  sram        an input pin of an SRAM macro
+  output      an output port
+  functional  any other pin (D pins, clock gate enables, logic)
+
+A buffer whose pins fall in more than one class counts to each of them under 'shared', so that
+the classes add up to the number of buffers. The area of each class is summed from the cells'
+LEF sizes. The script fails when the netlist names no hold buffer it can follow, or a cell
+that no LEF gives.
+
+    python3 scripts/hold_buffers.py NETLIST --lef LEF... [--json OUT]
+"""
+import argparse
+import json
+import re
+import sys
+from collections import Counter, defaultdict
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*;\s*$", re.S)
+PIN = re.compile(r"\.(\w+)\s*\(")
+MACROS = ("fakeram", "fakeregfile")
+OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L", "rd_out"}
+
+
+def fail(message):
+    print(f"FAIL {message}")
+    sys.exit(1)
+
+
+def read_netlist(path):
+    text = open(path).read()
+    body = text[text.index(";", text.index("module")) + 1:]
+    insts = {}
+    ports = set()
+    for statement in body.split(";"):
+        statement = statement.strip()
+        if not statement or statement.startswith(("input", "output", "wire", "endmodule", "assign", "inout")):
+            if statement.startswith("output"):
+                for name in re.findall(r"(\\\S+|\w+)\s*(?:,|$)", statement.split(None, 1)[1]):
+                    ports.add(name)
+            continue
+        match = INSTANCE.match(statement + ";")
+        if not match:
+            continue
+        cell, name, pins = match.groups()
+        insts[name.strip()] = (cell, read_pins(pins))
+    return insts, ports
+
+
+def read_pins(text):
+    """{pin: [net, ...]} of an instance's connections, buses in their concatenation's order."""
+    pins = {}
+    at = 0
+    while True:
+        match = PIN.search(text, at)
+        if not match:
+            return pins
+        depth, end = 1, match.end()
+        while depth:
+            char = text[end]
+            if char == "\\":
+                end = text.index(" ", end)
+            elif char == "(":
+                depth += 1
+            elif char == ")":
+                depth -= 1
+            end += 1
+        inner = text[match.end():end - 1].strip().strip("{}")
+        pins[match.group(1)] = [net.strip() for net in inner.split(",") if net.strip()]
+        at = end
+
+
+def read_areas(lefs):
+    areas = {}
+    for path in lefs:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                areas[macro] = float(words[1]) * float(words[3])
+                macro = None
+    return areas
+
+
+def is_output(cell, pin):
+    if cell.startswith(MACROS):
+        return pin == "rd_out"
+    return pin in OUTPUT_PINS
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--json")
+    args = parser.parse_args()
+
+    insts, ports = read_netlist(args.netlist)
+    areas = read_areas(args.lef)
+    loads = defaultdict(list)
+    outputs = {}
+    for name, (cell, pins) in insts.items():
+        for pin, nets in pins.items():
+            for net in nets:
+                if is_output(cell, pin):
+                    outputs[name] = net
+                else:
+                    loads[net].append((name, cell, pin))
+
+    holds = [name for name in insts if name.split("/")[-1].startswith("hold")]
+    if not holds:
+        fail(f"{args.netlist} names no hold buffer")
+
+    def sinks(name, seen):
+        classes = set()
+        net = outputs.get(name)
+        if net is None:
+            fail(f"hold buffer {name} drives no net")
+        if net in ports:
+            classes.add("output")
+        for load, cell, pin in loads[net]:
+            if cell.startswith(("BUF", "HB")) and load not in seen:
+                seen.add(load)
+                classes |= sinks(load, seen)
+            elif cell.startswith(MACROS):
+                classes.add("sram")
+            elif cell.startswith("SDFH") and pin == "SI":
+                classes.add("scan")
+            elif (cell.startswith("SDFH") and pin == "SE") or (cell.startswith("ICG") and pin == "SE"):
+                classes.add("scan_enable")
+            else:
+                classes.add("functional")
+        return classes
+
+    count = Counter()
+    area = Counter()
+    for name in holds:
+        cell = insts[name][0]
+        if cell not in areas:
+            fail(f"no LEF gives the size of {cell}")
+        classes = sinks(name, {name})
+        if not classes:
+            fail(f"hold buffer {name} feeds no pin")
+        label = classes.pop() if len(classes) == 1 else "shared"
+        count[label] += 1
+        area[label] += areas[cell]
+
+    total = sum(count.values())
+    print(f"{total} hold buffers, {sum(area.values()):.1f} um2, in {args.netlist}")
+    for label in ("scan", "scan_enable", "functional", "sram", "output", "shared"):
+        print(f"{label:12s} {count[label]:6d} {100 * count[label] / total:5.1f}%  {area[label]:8.1f} um2")
+    if args.json:
+        json.dump({"total": total, "count": count, "area_um2": area}, open(args.json, "w"), indent=1)
+
+
+if __name__ == "__main__":
+    main()
