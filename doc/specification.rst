@@ -320,13 +320,243 @@ swap rule keeps at the processing time plus two cycles, whatever the source's ra
 Size
 ----
 
-The first synthesis at SS, at full size with one lane, gave about 70,000 cells (10,900 um2 of
-standard cells beside 5,899 um2 of macros). The lane alone is about 26,000 cells and the
-canceller 22,000, and a second lane would bring the block to about 96,000. One lane is nearest
-the planned 50,000 cells and meets the throughput bound, so ``LANES`` is 1. The block is about
-40% above the plan's estimate, mostly because the canceller's six complex multipliers and the
-reference generator are larger than estimated, and nothing is padded or cut to change that. The
-per-unit counts are in the run record of the first placement.
+With one lane (``LANES`` = 1), synthesis at SS of the RTL frozen at commit 8a9d1d4
+(``make synth``) gives 70,064 standard cells beside the nine macros. We derive that count here
+from the datapath of each unit: its register bits, multipliers, adders and compares, tables and
+selects, each priced by a rule of thumb for ASAP7. The derived total is 69,018 cells, 1.5% below
+the synthesized count, and every unit lies within 8% of its own count. We accept 5% on the total
+and 10% on a unit.
+
+A second lane would add about 25,800 cells and bring the block to about 96,000. One lane meets
+the throughput bound, so ``LANES`` is 1. Nothing is padded or cut to move the count.
+
+Rules of thumb
+~~~~~~~~~~~~~~
+
+Cells are counted as synthesized, before scan replacement and placement. Every flop is a DFFHQN,
+which is swapped in place for an SDFH after the floorplan, so its scan mux adds no cell. The
+buffers, tap cells and tie cells of the layout are not counted. A partial-product (pp) bit is one
+bit of the N x M array of an N by M product, so a complex multiplier has 4NM of them.
+
+The rules marked as measured come from a second synthesis of the same RTL in which the
+multipliers, butterflies, tables and index units are kept as modules of their own
+(``make synth`` with ``SYNTH_UNITS`` extended by ``prach_cmul``, ``prach_cancel_multiplier``,
+``prach_butterfly``, ``prach_ifft_stage``, ``prach_power``, ``prach_rom_phasor``,
+``prach_rom_twiddle``, ``prach_rom_inverse``, ``prach_root_index``, ``prach_window_map``,
+``prach_pdp_ram`` and ``prach_sram_256x64``). That run gives 69,922 cells, 0.2% fewer than the
+run above, so the extra module borders change little. The other rules are assumed from the cells
+that the library offers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - item
+     - cells
+     - source
+   * - flop or clock gate
+     - 1 per bit
+     - Exact. The register bits read from the RTL equal the netlist's flops and clock gates in
+       every unit, once the 87 lane bits that no output reads are removed (the low byte of each
+       low partial sum and the top bits of each high partial sum in the lane's multipliers,
+       and the top three bits of the power stage's high sum).
+   * - inverter on a register that drives another register, a macro pin or a unit port directly
+     - 1 per bit
+     - Measured on ``prach_sram_256x64``, with the next row. The flops in use have an inverted
+       output only.
+   * - register with a load enable and no clock gate
+     - 2 per bit
+     - Measured. The hold select and the inverter that feeds the output back. The SRAM wrapper
+       has 140 inverters and 67 other logic cells, against 74 macro input bits, 64 held read
+       bits and 3 control cells, which predict 138 and 67.
+   * - 2:1 select, or AND gating
+     - 1 per bit
+     - Assumed (one AO22 or AND2).
+   * - N:1 select
+     - N/2 per bit
+     - Assumed (AO222 and AO32 trees). The report unit, mostly a 16:1 read select, comes out
+       within 4%.
+   * - adder or subtractor in a 1 GHz cycle
+     - 4 per bit
+     - Measured on the eight ``prach_butterfly``. Their 3,014 logic cells hold 32 adders of 18
+       bits and 544 to 816 select bits, which gives 3.8 to 4.3.
+   * - counter, incrementer or magnitude compare
+     - 2 per bit
+     - Assumed.
+   * - equality compare
+     - 1 per bit
+     - Assumed.
+   * - each operand beyond two in a multi-operand sum
+     - 1 per bit
+     - Assumed (one full adder per bit, carry save).
+   * - complex multiplier that sums its product pairs before its register (``prach_cmul``)
+     - 2.3 per pp bit
+     - Measured, 2.23 to 2.37 on its four instances. Flops excluded, sums and rounding included.
+   * - complex multiplier that registers its eight half products (``prach_cancel_multiplier``)
+     - 2.4 per pp bit
+     - Measured, 2.38 to 2.47 on its six instances, counted the same way.
+   * - real product
+     - 2 per pp bit
+     - Measured, 2.07 on ``prach_power`` without its final sum. A square of N bits counts
+       N(N + 1)/2 pp bits.
+   * - table of W words of B bits, as logic
+     - W B / log2 W
+     - Assumed form. The phasor table (139 x 32) gives 625 against 628 to 654 measured. Its
+       symmetry about entry 69.5 is not a bit pattern of the index, so it counts at full size.
+       The twiddle table counts as its first quadrant (65 x 32) plus one cell per output bit for
+       sign and swap, 377 against 375 to 411 measured.
+   * - table whose entries are arithmetic in the index (k * k and 70 x modulo 139, 139 / Ncs)
+     - 0.43 of the above
+     - Measured on ``prach_root_index`` (770 to 825 logic cells, less its product, sums and
+       held registers).
+
+Register bits
+~~~~~~~~~~~~~
+
+The flops and clock gates of each unit, by function, as the netlist has them:
+
+====================  ======  ========  ======  =============  =========  =====  ======
+unit                  delay   pipeline  FIFO,   configuration  counters,  clock  total
+                      lines             lists                  control    gates
+====================  ======  ========  ======  =============  =========  =====  ======
+ingest                        74                246            34         4      358
+banks                         1,104                            21         8      1,133
+sequencer                     43        512                    40         9      604
+reference generator           389                              12         3      404
+lane                  8,670   1,019                            82         2      9,773
+combiner                      355                              27         1      383
+peak picker                   911       218                    105        3      1,237
+canceller                     2,208                            101        25     2,334
+report                                  1,037                  15         17     1,069
+top                                                            2                 2
+total                 8,670   6,103     1,767   246            439        72     17,297
+====================  ======  ========  ======  =============  =========  =====  ======
+
+The lane's delay lines are the feedback lines of its eight butterflies, 255 words of 34 bits,
+and half of the block's flops. They need no inverters, because every second word is held
+inverted. The banks' pipeline is the registers on both sides of the eight macros (8 x 138 bits),
+and the canceller's is mostly its six multipliers' stages (1,442 bits).
+
+Estimate per unit
+~~~~~~~~~~~~~~~~~
+
+The rules above give these cells per class:
+
+====================  ======  ===========  =========  ======  ==========  =====  =======  ========  ======
+unit                  flops   multipliers  adders,    tables  selects,    other  derived  measured  diff.
+                                           compares           holds,
+                                                              inverters
+====================  ======  ===========  =========  ======  ==========  =====  =======  ========  ======
+ingest                358                  136                371                865      937       -7.7%
+banks                 1,133                                   2,376              3,509    3,602     -2.6%
+sequencer             604                  110                488         40     1,242    1,242     0.0%
+reference generator   404     528          510        4,277   846                6,565    6,554     +0.2%
+lane                  9,773   10,944       2,790      1,132   694                25,333   25,782    -1.7%
+combiner              383                  366                889                1,638    1,737     -5.7%
+peak picker           1,237                1,478      118     2,176              5,009    5,115     -2.1%
+canceller             2,334   16,666       3,148              952                23,100   23,276    -0.8%
+report                1,069                40                 611         16     1,736    1,798     -3.4%
+top                   2                                                   19     21       21        0.0%
+total                 17,297  28,138       8,578      5,527   9,403       75     69,018   70,064    -1.5%
+====================  ======  ===========  =========  ======  ==========  =====  =======  ========  ======
+
+"Other" is the sequencer's state logic (assumed), the report FIFO's write decode and, in the
+top, its own 19 cells as the netlist has them (a tie cell and 16 buffers on ``scan_out``, and
+two inverters).
+
+The items behind each row, with the first estimate and the measured count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 10 10 10
+
+   * - unit
+     - datapath
+     - derived
+     - first estimate
+     - measured
+   * - ingest
+     - 358 flops, of which 246 hold the configuration. 279 pass-through inverters, 92 reset
+       values, legality checks and two counters.
+     - 865
+     - 2,000
+     - 937
+   * - banks
+     - 1,133 flops, 592 inverters to the macro pins, 512 held read bits, write and address
+       selects (248 bits), read return of 2 x 64 bits from 8:1.
+     - 3,509
+     - 1,500
+     - 3,602
+   * - sequencer
+     - 604 flops, of which 512 are the lane FIFO (8 x 64). FIFO read of 64 bits from 8:1, zero
+       fill, word half and report selects.
+     - 1,242
+     - 1,000
+     - 1,242
+   * - reference generator
+     - 404 flops. 20 table lookups: 3 phasor (139 x 32), 2 twiddle (256 x 32), 3 inverse
+       (139 x 8) and 12 in the three index units. Five 8 x 8 products (two to the low byte only),
+       389 held bits.
+     - 6,565
+     - 2,500
+     - 6,554
+   * - lane
+     - 9,773 flops, of which 8,670 are delay lines. Complex multipliers of 16 x 16 and
+       3 x 17 x 17 (4,492 pp bits), power (306 pp bits and a 3-operand sum of 32 bits),
+       8 butterflies with 32 adders of 18 bits, 3 twiddle tables.
+     - 25,333
+     - 28,000
+     - 25,782
+   * - combiner
+     - 383 flops, 289 held bits, two saturating adds of 32 bits, word and write selects.
+     - 1,638
+     - 1,500
+     - 1,737
+   * - peak picker
+     - 1,237 flops. Ten compares of 32 bits, 347 bits of 3:1 and 4:1 selects with hold, 327
+       further held bits, the threshold's 25-bit shift-add, the window map (two tables of 128
+       words, seven adders, three compares).
+     - 5,009
+     - 2,500
+     - 5,115
+   * - canceller
+     - 2,334 flops. Complex multipliers of 2 x 16 x 16 and 4 x 18 x 17 (6,944 pp bits), 8 gain
+       scalings (4 operands of 35 bits), 8 accumulators of 26 bits, 4 saturating 3-operand
+       subtractions of 20 bits.
+     - 23,100
+     - 11,000
+     - 23,276
+   * - report
+     - 1,069 flops, of which 1,037 are the FIFO and head (17 x 61). FIFO read of 61 bits from
+       16:1, 62 port inverters.
+     - 1,736
+     - 1,500
+     - 1,798
+   * - top
+     - reset registers, ``scan_out`` tie and buffers
+     - 21
+     -
+     - 21
+   * - total
+     -
+     - 69,018
+     - 51,500
+     - 70,064
+
+The measured count is 36% above the first estimate. The lane came in 8% under its own figure,
+and the rest of the difference lies in four units:
+
+- The canceller's six complex multipliers alone take 16,700 cells of logic. The gain products
+  are 18 by 17 bits, and each multiplier registers its eight half products so that one adder
+  serves both the estimate and the subtraction. Gain scaling and accumulation add 2,800 cells
+  more.
+- In the reference generator, tables take 4,300 of the 6,550 cells. Each of the canceller's two
+  users needs its own lookups in every cycle, beside the lane's, and each of the three index
+  units has four tables and an 8 x 8 product of its own.
+- The peak picker carries 32-bit values and their window neighbours through five stages (1,237
+  flops), with ten 32-bit compares and about 2,200 cells of selects and holds.
+- In the banks, each of the 1,104 register bits at the macro ports costs an inverter or a hold
+  select as well.
 
 Memories
 --------
