@@ -34,3 +34,21 @@ cd $$(realpath $(1)) || exit 1; start=$$(date +%s); \
   grep -h "Verdict" run.log || tail -20 run.log; \
   test $$status -eq 0
 endef
+
+# A netlist of the layout against an earlier one of the same layout, register by register:
+# the final netlist against the placed one, which CI proves against the RTL.
+# run_netlist_equivalence FOLDER, GOLDEN NETLIST, NETLIST, REMOVED OUTPUTS, INPUT HELD AT 0
+define run_netlist_equivalence
+rm -rf $(1)
+mkdir -p $(1)/inputs
+$(PYTHON) scripts/remove_ports.py $(2) $(1)/inputs/golden.v --top $(TOP) $(addprefix --port ,$(4))
+$(PYTHON) scripts/remove_ports.py $(3) $(1)/inputs/netlist.v --top $(TOP) $(addprefix --port ,$(4))
+sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBERTY@|$(call yaml_list,$(realpath $(SLOW_LIBS) $(MACRO_LIBS)))|" \
+  -e "s|@CLOCKS@|$(call yaml_list,$(CLOCK_PORTS))|" -e 's|@HELD@|$(5)|' \
+  -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL_S@|$(EQUIVALENCE_WALL_S)|' tools/eqcheck_netlists.yaml > $(1)/job.yaml
+cd $$(realpath $(1)) || exit 1; start=$$(date +%s); \
+  $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+  echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s"; \
+  grep -h "Verdict" run.log || tail -20 run.log; \
+  test $$status -eq 0
+endef
