@@ -16,7 +16,7 @@ POWER_RUNS = workload halfload idle
 
 .PHONY: signoff signoff-run signoff-power $(addprefix signoff-power-,$(POWER_RUNS))
 .PHONY: check-scan check-four-state check-vt-share check-utilization check-power-ratios check-scripts-fail \
-  check-final-equivalence report-hold-buffers
+  check-final-equivalence equivalence-case check-equivalence-fails report-hold-buffers report-worst-paths
 
 # WHOLE RUN
 # Only SIGNOFF PASS passes. OPEN exits 0, but leaves misses on the pending list.
@@ -52,14 +52,43 @@ check-four-state:
 check-vt-share: $(FINAL_NETLIST)
 	$(PYTHON) scripts/vt_share.py $<
 
-# The netlist that is handed off is proved equal to the RTL, as the placed one is in CI: scan
-# shift held off and scan_out left out of both designs. An undecided proof fails.
-check-final-equivalence: $(FINAL_NETLIST) $(SYNTH_NETLIST)
-	$(call run_equivalence,$(SIGNOFF_OUT)/equivalence,$(FINAL_NETLIST),$(BUILD)/reports/synth_stages,scan_out,scan_en)
+# The netlist that is handed off is proved equal to the RTL in two steps, scan shift held off
+# and scan_out left out: the placed netlist against the RTL, as in CI, and the final netlist
+# against the placed one, register by register. The direct proof of the final netlist against
+# the RTL ends without an answer, because its search finds no relation between the registers
+# within the budget. An undecided proof fails.
+check-final-equivalence: equivalence $(FINAL_NETLIST) $(BUILD)/3_5_placed.v
+	$(call run_netlist_equivalence,$(SIGNOFF_OUT)/equivalence,$(BUILD)/3_5_placed.v,$(FINAL_NETLIST),scan_out,scan_en)
+
+# The proof must fail on a netlist whose gate differs from the golden one.
+equivalence-case:
+	$(call run_netlist_equivalence,$(SCRIPT_CASES)/equivalence,tests/cases/equivalence_golden.v,\
+	  tests/cases/equivalence_or_gate.v,scan_out,scan_en)
+
+check-equivalence-fails:
+	$(call expect_failure,equivalence,($(MAKE) --no-print-directory TOP=tiny_top equivalence-case || exit 1),^equivalence: exit 1)
 
 # Hold buffers by the class of path they delay (scan hops, functional, SRAM inputs).
 report-hold-buffers: $(FINAL_NETLIST)
 	$(PYTHON) scripts/hold_buffers.py $< --lef $(SC_LEFS) --json $(SIGNOFF_OUT)/hold_buffers.json
+
+# Ten worst setup paths at SS in functional mode and ten worst hold paths at FF in each mode,
+# on sign-off's own extraction of the final layout, each with its unit and what limits it.
+WORST = $(SIGNOFF_OUT)/worst
+WORST_SPEF = $(SIGNOFF_OUT)/$(DESIGN)/parasitics
+WORST_RUNS = func_SS_setup func_FF_hold shift_FF_hold
+worst_word = $(word $(2),$(subst _, ,$(1)))
+
+$(WORST)/%.rpt: $(BUILD)/6_1_fill.odb flow/worst_paths.tcl
+	@mkdir -p $(WORST)
+	@$(call run_layout_script,flow/worst_paths.tcl,worst_$*,WORST_MODE=$(call worst_word,$*,1) \
+	  WORST_CORNER=$(call worst_word,$*,2) WORST_CHECK=$(call worst_word,$*,3) \
+	  WORST_SPEF=$(WORST_SPEF)/$(call worst_word,$*,2).spef WORST_REPORT=$@) \
+	  || (tail -20 $(BUILD)/logs/worst_$*.log; exit 1)
+
+report-worst-paths: $(addprefix $(WORST)/,$(addsuffix .rpt,$(WORST_RUNS)))
+	@$(foreach run,$(WORST_RUNS),$(PYTHON) scripts/worst_paths.py $(WORST)/$(run).rpt \
+	  --check $(call worst_word,$(run),3) --title "$(subst _, ,$(run))" && echo &&) true
 
 check-utilization: $(FINAL_DEF) $(SYNTH_NETLIST)
 	$(PYTHON) scripts/utilization.py $(FINAL_DEF) --synth $(SYNTH_NETLIST) --lef $(SC_LEFS) $(MACRO_LEFS)
@@ -80,7 +109,7 @@ endef
 POWER_CASES = tests/cases/power
 
 # The power script passes on the good reports, and each bad case differs from them in one file.
-check-scripts-fail: check-clock-tree-fails
+check-scripts-fail: check-clock-tree-fails check-equivalence-fails
 	$(PYTHON) scripts/power_ratios.py --full $(POWER_CASES)/full.json --half $(POWER_CASES)/half.json \
 	  --idle $(POWER_CASES)/idle.json
 	$(call expect_failure,scan_shift,$(PYTHON) scripts/scan_shift.py tests/cases/scan_broken_chain.v \
@@ -90,6 +119,8 @@ check-scripts-fail: check-clock-tree-fails
 	  --work $(SCRIPT_CASES)/fourstate --simulator "$(call simulate,prach_fourstate_tb,1)",m_axis_tlast x)
 	$(call expect_failure,hold_buffers,$(PYTHON) scripts/hold_buffers.py tests/cases/hold_buffers_none.v \
 	  --lef $(SC_LEFS),^FAIL tests/cases/hold_buffers_none.v names no hold buffer)
+	$(call expect_failure,worst_paths,$(PYTHON) scripts/worst_paths.py tests/cases/worst_paths_short.rpt \
+	  --check hold --title short,^FAIL tests/cases/worst_paths_short.rpt holds 1 paths)
 	$(call expect_failure,vt_share,$(PYTHON) scripts/vt_share.py tests/cases/vt_share_high.v,^FAIL the SLVT share)
 	$(call expect_failure,utilization,$(PYTHON) scripts/utilization.py tests/cases/utilization_square.def \
 	  --synth tests/cases/utilization_synth.v --lef $(SC_LEFS) $(MACRO_LEFS),^FAIL the outline is 1.0000:1)
@@ -101,7 +132,8 @@ check-scripts-fail: check-clock-tree-fails
 # SIGN-OFF
 # Every step runs, each with its own log, and the target fails at the end if one of them failed.
 SIGNOFF_STEPS = signoff-run signoff-power check-power-ratios check-routed-clock-tree check-scan check-four-state \
-  check-vt-share check-utilization check-final-equivalence report-hold-buffers
+  check-vt-share check-utilization check-final-equivalence report-hold-buffers \
+  report-worst-paths
 
 # signoff_step TARGET
 define signoff_step
