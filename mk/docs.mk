@@ -5,3 +5,44 @@ README_PICTURE_SOURCE ?= $(BUILD)/$(DESIGN)_routed.png
 .PHONY: doc-picture
 doc-picture: $(README_PICTURE_SOURCE)
 	convert $< -resize 800x -colors 48 PNG8:doc/$(DESIGN)_layout.png
+
+# INTEGRATION TABLES
+# The tables of the integration notes come from the abstract, the final DEF and netlist, the
+# routed clock-tree check and the three power runs. BUILD and SIGNOFF_OUT point them at another
+# layout, and INTEGRATION_RUN names the run that made it, since every table must say so.
+INTEGRATION_LEF = $(BUILD)/views/$(DESIGN).lef
+INTEGRATION_DEF = $(FINAL_DEF)
+INTEGRATION_NETLIST = $(FINAL_NETLIST)
+INTEGRATION_CLOCKS = $(BUILD)/reports/6_2_clock_tree.txt
+INTEGRATION_POWER = $(SIGNOFF_OUT)
+INTEGRATION_RUN =
+INTEGRATION_TABLES = doc/integration_tables.rst
+INTEGRATION_CASES = tests/cases/integration_tiny
+
+# integration_tables LEF, DEF, NETLIST, CLOCK REPORT, POWER FOLDER, RUN, OUTPUT
+integration_tables = $(PYTHON) scripts/integration_tables.py --lef $(1) --tech-lef $(TECH_LEF) --def $(2) \
+  --netlist $(3) --clock-report $(4) --power $(5) --run '$(6)' --out $(7)
+
+.PHONY: integration-tables check-integration-tables-fails
+
+integration-tables: $(INTEGRATION_LEF) $(INTEGRATION_DEF) $(INTEGRATION_NETLIST)
+	$(call integration_tables,$(INTEGRATION_LEF),$(INTEGRATION_DEF),$(INTEGRATION_NETLIST),$(INTEGRATION_CLOCKS),\
+	  $(INTEGRATION_POWER),$(INTEGRATION_RUN),$(INTEGRATION_TABLES))
+
+# The script must pass on the tiny case, and fail on a pin drawn as a polygon, on a clock report
+# cut before its corner table and on missing power reports.
+check-integration-tables-fails:
+	@mkdir -p $(SCRIPT_CASES)
+	$(call integration_tables,$(INTEGRATION_CASES)/tiny.lef,$(INTEGRATION_CASES)/tiny.def,$(INTEGRATION_CASES)/tiny.v,\
+	  $(INTEGRATION_CASES)/clock_tree.txt,$(INTEGRATION_CASES),the tiny case,$(SCRIPT_CASES)/integration_tables.rst)
+	$(call expect_failure,integration_polygon,$(call integration_tables,$(INTEGRATION_CASES)/polygon_pin.lef,\
+	  $(INTEGRATION_CASES)/tiny.def,$(INTEGRATION_CASES)/tiny.v,$(INTEGRATION_CASES)/clock_tree.txt,\
+	  $(INTEGRATION_CASES),the tiny case,$(SCRIPT_CASES)/integration_polygon.rst),^FAIL .*POLYGON in a port is not read)
+	$(call expect_failure,integration_clock,$(call integration_tables,$(INTEGRATION_CASES)/tiny.lef,\
+	  $(INTEGRATION_CASES)/tiny.def,$(INTEGRATION_CASES)/tiny.v,$(INTEGRATION_CASES)/clock_tree_cut.txt,\
+	  $(INTEGRATION_CASES),the tiny case,$(SCRIPT_CASES)/integration_clock.rst),^FAIL .*clock_tree_cut.txt: no corner table)
+	$(call expect_failure,integration_power,$(call integration_tables,$(INTEGRATION_CASES)/tiny.lef,\
+	  $(INTEGRATION_CASES)/tiny.def,$(INTEGRATION_CASES)/tiny.v,$(INTEGRATION_CASES)/clock_tree.txt,\
+	  $(INTEGRATION_CASES)/none,the tiny case,$(SCRIPT_CASES)/integration_power.rst),^FAIL idle: cannot read)
+
+check-scripts-fail: check-integration-tables-fails
