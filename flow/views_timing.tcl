@@ -9,7 +9,8 @@ source flow/load.tcl
 read_spef -corner $corner $::env(VIEW_SPEF)
 
 # CONSTRAINTS
-# Read again behind the tree, so that the clock is propagated and scan_en is held low.
+# Read again behind the tree, so that the clock is propagated and the mode's case analysis,
+# which the layout's loader frees, holds again.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 

@@ -1,9 +1,42 @@
 VIEWS = $(BUILD)/views
+VIEW_WORK = $(BUILD)/views_work
 VIEW_CORNERS = SS TT FF
-FUNCTIONAL_SDC = constraints/func.sdc
+VIEW_MODES = func shift
 FINAL_SPEF = $(BUILD)/6_1_fill.spef
-VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef .sdc) \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+SIGNOFF_HELPER = /opt/signoff/sdc.tcl
+OPEN_TIMER = sta
+VIEW_LAYOUT_INPUTS = $(BUILD)/6_1_fill.odb $(FINAL_SPEF) $(SIGNOFF_HELPER) $(LAYOUT_COMMON)
+
+# Each mode's models and the input that the mode holds constant
+VIEW_MODEL_func = $(DESIGN)
+VIEW_MODEL_shift = $(DESIGN)_shift
+VIEW_HELD_func = scan_en
+VIEW_HELD_shift = rst_n
+
+# Bits 31:28 of a report beat are tied to 0 (interface specification, Reports), so the models
+# give them no arcs.
+VIEW_CONSTANT_OUTPUTS = m_axis_tdata[28] m_axis_tdata[29] m_axis_tdata[30] m_axis_tdata[31]
+VIEW_CONSTANT_ARGUMENT = --constant $(foreach port,$(VIEW_CONSTANT_OUTPUTS),'$(port)')
+
+# Input slew of the accuracy runs, in ps: a point of every model table, near the clock port's own
+VIEW_SLEW = 40
+
+view_libs = $(call corner_libs,$(1)) $(MACRO_LIBS)
+each_view = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call $(1),$(mode),$(corner))))
+model_file = $(VIEWS)/$(VIEW_MODEL_$(1))_$(2).lib
+plain_file = $(VIEWS)/$(DESIGN)_$(1)_$(2).sdc
+held_model = $(call model_file,$(1),$(2)):$(VIEW_HELD_$(1))
+read_back_file = $(VIEW_WORK)/read_back_$(1)_$(2).txt
+slack_files = $(VIEW_WORK)/$(1)_$(2).record $(VIEW_WORK)/$(1)_$(2).slacks
+slack_run = $(1):$(2):$(VIEW_WORK)/$(1)_$(2).record:$(VIEW_WORK)/$(1)_$(2).slacks
+timing_files = $(VIEW_WORK)/block_$(1)_$(2).txt $(VIEW_WORK)/model_$(1)_$(2).txt
+timing_run = $(1):$(2):$(VIEW_WORK)/block_$(1)_$(2).txt:$(VIEW_WORK)/model_$(1)_$(2).txt
+
+VIEW_MODELS = $(call each_view,model_file)
+VIEW_CONSTRAINTS = $(call each_view,plain_file)
+VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _clock_arrival.txt _accuracy.txt) \
+  $(VIEW_MODELS) $(VIEW_CONSTRAINTS)
+VIEW_READ_BACKS = $(VIEW_WORK)/read_back_models.txt $(call each_view,read_back_file)
 
 .PHONY: views check-views check-views-fails
 
@@ -19,10 +52,6 @@ $(VIEWS)/$(DESIGN).spef: $(FINAL_SPEF)
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).sdc: $(FUNCTIONAL_SDC)
-	@mkdir -p $(VIEWS)
-	cp $< $@
-
 # ABSTRACT AND NETLIST
 $(eval $(call stamp,views_abstract,$(BUILD)/6_1_fill.odb flow/views_abstract.tcl $(LAYOUT_COMMON)))
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(BUILD)/stamps/views_abstract
@@ -31,31 +60,108 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(BUILD)/stamps/views_abstract
 	  || (tail -20 $(BUILD)/logs/views_abstract.log; exit 1)
 	@grep "^abstract read back" $(BUILD)/logs/views_abstract.log
 
-# TIMING MODELS
-# Each corner is written in a session of its own with that corner's libraries alone, because
-# with several corners loaded every model takes the slow clock-to-output. The constraints lose
-# their port driving cell, which the model would otherwise add to every arc.
-$(BUILD)/views_timing.sdc: $(FUNCTIONAL_SDC)
+# MODEL CONSTRAINTS
+# The models' constraints lose their port driving cell, which the model would otherwise add to
+# every arc.
+$(VIEW_WORK)/timing_%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEW_WORK)
 	sed '/^set_driving_cell/d' $< > $@
 	@! grep -q set_driving_cell $@
 
-$(eval $(call stamp,views_timing,$(BUILD)/6_1_fill.odb $(FINAL_SPEF) $(BUILD)/views_timing.sdc flow/views_timing.tcl $(LAYOUT_COMMON)))
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/stamps/views_timing
+# view_mode MODE
+define view_mode
+# TIMING MODELS
+# Each corner is written in a session of its own with that corner's libraries alone, because
+# with several corners loaded every model takes the slow clock-to-output.
+$(call stamp,views_timing_$(1),$(VIEW_LAYOUT_INPUTS) $(VIEW_WORK)/timing_$(1).sdc flow/views_timing.tcl)
+$(foreach corner,$(VIEW_CORNERS),$(call model_file,$(1),$(corner))): $(VIEWS)/$(VIEW_MODEL_$(1))_%.lib: \
+  $(BUILD)/stamps/views_timing_$(1)
 	@mkdir -p $(VIEWS)
-	@$(call run_layout_script,flow/views_timing.tcl,views_timing_$*,VIEWS=$(VIEWS) VIEW_NAME=$(DESIGN) \
-	  VIEW_CORNER=$* VIEW_SDC=$(BUILD)/views_timing.sdc VIEW_SPEF=$(FINAL_SPEF)) \
-	  || (tail -20 $(BUILD)/logs/views_timing_$*.log; exit 1)
+	@$$(call run_layout_script,flow/views_timing.tcl,views_timing_$(1)_$$*,VIEWS=$(VIEWS) \
+	  VIEW_NAME=$(VIEW_MODEL_$(1)) VIEW_CORNER=$$* VIEW_SDC=$(VIEW_WORK)/timing_$(1).sdc VIEW_SPEF=$(FINAL_SPEF)) \
+	  || (tail -20 $(BUILD)/logs/views_timing_$(1)_$$*.log; exit 1)
+
+# PLAIN CONSTRAINTS
+# The mode's constraints are read behind the tree, as sign-off reads them, and written again with
+# the reference register's arrivals as numbers. A second session times the block with the plain
+# file, and its port slacks must equal those of the first.
+$(call stamp,views_constraints_$(1),$(VIEW_LAYOUT_INPUTS) constraints/$(1).sdc flow/views_constraints.tcl)
+$(VIEWS)/$(DESIGN)_$(1)_%.sdc $(VIEW_WORK)/$(1)_%.record: $(BUILD)/stamps/views_constraints_$(1)
+	@mkdir -p $(VIEWS) $(VIEW_WORK)
+	@$$(call run_layout_script,flow/views_constraints.tcl,views_constraints_$(1)_$$*,VIEW_CORNER=$$* \
+	  VIEW_SDC=constraints/$(1).sdc VIEW_SPEF=$(FINAL_SPEF) VIEW_OUT=$(VIEWS)/$(DESIGN)_$(1)_$$*.sdc \
+	  VIEW_RECORD=$(VIEW_WORK)/$(1)_$$*.record) || (tail -20 $(BUILD)/logs/views_constraints_$(1)_$$*.log; exit 1)
+
+$(VIEW_WORK)/$(1)_%.slacks: $(VIEWS)/$(DESIGN)_$(1)_%.sdc flow/views_port_slacks.tcl $(LAYOUT_COMMON)
+	@$$(call run_layout_script,flow/views_port_slacks.tcl,views_port_slacks_$(1)_$$*,VIEW_CORNER=$$* \
+	  VIEW_SDC=$$< VIEW_SPEF=$(FINAL_SPEF) VIEW_RECORD=$$@) || (tail -20 $(BUILD)/logs/views_port_slacks_$(1)_$$*.log; exit 1)
+
+# READ BACK
+# Each plain file is read by the open timer alone, with the hand-off netlist and parasitics and
+# the corner's libraries.
+$(VIEW_WORK)/read_back_$(1)_%.txt: $(VIEWS)/$(DESIGN)_$(1)_%.sdc $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
+  $(VIEW_WORK)/$(1)_%.record scripts/views_read_back.py scripts/views_read_back.tcl
+	@$(PYTHON) scripts/views_read_back.py sdc $$< --netlist $(VIEWS)/$(DESIGN).v --spef $(VIEWS)/$(DESIGN).spef \
+	  --top $(TOP) --held $(VIEW_HELD_$(1)) $(VIEW_CONSTANT_ARGUMENT) --record $(VIEW_WORK)/$(1)_$$*.record \
+	  --libs $$(call view_libs,$$*) --timer $(OPEN_TIMER) --threads $(THREADS) --log $$(basename $$@).log > $$@; \
+	  status=$$$$?; cat $$@; exit $$$$status
+
+# ACCURACY
+# The block is timed from the clk port on the layout, and the model in the open timer as the only
+# cell of a wrapper, both with the mode's constraints and the same input slew and loads.
+$(call stamp,views_accuracy_$(1),$(VIEW_LAYOUT_INPUTS) $(VIEW_WORK)/timing_$(1).sdc flow/views_accuracy.tcl scripts/views_port_timing.tcl,$(VIEW_SLEW))
+$(VIEW_WORK)/block_$(1)_%.txt: $(BUILD)/stamps/views_accuracy_$(1)
+	@$$(call run_layout_script,flow/views_accuracy.tcl,views_accuracy_$(1)_$$*,VIEW_CORNER=$$* \
+	  VIEW_SDC=$(VIEW_WORK)/timing_$(1).sdc VIEW_SPEF=$(FINAL_SPEF) VIEW_SLEW=$(VIEW_SLEW) VIEW_RECORD=$$@) \
+	  || (tail -20 $(BUILD)/logs/views_accuracy_$(1)_$$*.log; exit 1)
+
+$(VIEW_WORK)/model_$(1)_%.txt: $(VIEWS)/$(VIEW_MODEL_$(1))_%.lib $(VIEW_WORK)/$(DESIGN)_model.v \
+  $(VIEW_WORK)/timing_$(1).sdc $(SIGNOFF_HELPER) scripts/views_model_timing.tcl scripts/views_port_timing.tcl
+	@VIEW_LIBS="$$(call view_libs,$$*)" VIEW_MODEL=$$< VIEW_WRAPPER=$(VIEW_WORK)/$(DESIGN)_model.v \
+	  VIEW_WRAPPER_TOP=$(DESIGN)_model VIEW_SDC=$(VIEW_WORK)/timing_$(1).sdc VIEW_SLEW=$(VIEW_SLEW) VIEW_RECORD=$$@ \
+	  $(OPEN_TIMER) -no_splash -exit scripts/views_model_timing.tcl > $(BUILD)/logs/views_model_$(1)_$$*.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/views_model_$(1)_$$*.log; exit 1)
+endef
+
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_mode,$(mode))))
+
+# CLOCK ARRIVALS
+$(VIEWS)/$(DESIGN)_clock_arrival.txt: scripts/views_constraints.py $(call each_view,slack_files)
+	$(PYTHON) scripts/views_constraints.py --output $@ $(call each_view,slack_run)
+
+# MODELS READ BACK
+$(VIEW_WORK)/read_back_models.txt: $(VIEW_MODELS) $(VIEW_WORK)/$(DESIGN)_model.v $(VIEWS)/$(DESIGN).v \
+  scripts/views_read_back.py scripts/views_read_back.tcl
+	@$(PYTHON) scripts/views_read_back.py models $(call each_view,held_model) --netlist $(VIEWS)/$(DESIGN).v \
+	  --top $(TOP) --wrapper $(VIEW_WORK)/$(DESIGN)_model.v --wrapper-top $(DESIGN)_model $(VIEW_CONSTANT_ARGUMENT) \
+	  --timer $(OPEN_TIMER) --log $(basename $@).log > $@; status=$$?; cat $@; exit $$status
+
+# ACCURACY TABLE
+# A model arc more than 5 ps from the block's own fails, unless an --explain entry gives its reason.
+$(VIEW_WORK)/$(DESIGN)_model.v: $(VIEWS)/$(DESIGN).v scripts/views_accuracy.py
+	@mkdir -p $(VIEW_WORK)
+	$(PYTHON) scripts/views_accuracy.py wrapper $< --top $(TOP) --name $(DESIGN)_model --output $@
+
+$(VIEWS)/$(DESIGN)_accuracy.txt: scripts/views_accuracy.py $(call each_view,timing_files)
+	$(PYTHON) scripts/views_accuracy.py compare --output $@ $(call each_view,timing_run)
 
 # CHECK
-views: $(VIEW_FILES)
-	$(PYTHON) scripts/check_views.py $(VIEWS) --name $(DESIGN) --top $(TOP) --corners $(VIEW_CORNERS)
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py $(VIEWS) --name $(DESIGN) --top $(TOP) --corners $(VIEW_CORNERS) \
+  --modes $(VIEW_MODES) $(VIEW_CONSTANT_ARGUMENT)
+
+views: $(VIEW_FILES) $(VIEW_READ_BACKS)
+	$(CHECK_VIEWS)
 
 check-views:
-	$(PYTHON) scripts/check_views.py $(VIEWS) --name $(DESIGN) --top $(TOP) --corners $(VIEW_CORNERS)
+	$(CHECK_VIEWS)
 
-# The check must reject views whose fast corner is slower than the typical one, and say why.
+# The checks must reject views whose fast corner is slower than the typical one, and
+# constraints that name a port the netlist lacks, and say why.
 check-views-fails:
 	$(call expect_failure,views,$(PYTHON) scripts/check_views.py tests/cases/views_misordered --name tiny \
-	  --top tiny_top --corners $(VIEW_CORNERS),^FAIL m_axis_tvalid clock-to-output is not ordered)
+	  --top tiny_top --corners $(VIEW_CORNERS) --modes func,^FAIL m_axis_tvalid clock-to-output is not ordered)
+	$(call expect_failure,views_read_back,$(PYTHON) scripts/views_read_back.py sdc tests/cases/views_unknown_port.sdc \
+	  --netlist tests/cases/views_misordered/tiny.v --top tiny_top --libs $(call view_libs,SS) --timer $(OPEN_TIMER) \
+	  --log $(SCRIPT_CASES)/views_read_back.log,^FAIL timer warning: .*s_axis_tkeep)
 
 check-scripts-fail: check-views-fails

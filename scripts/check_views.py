@@ -10,6 +10,10 @@ parser.add_argument("views", type=Path, help="folder of the hand-off views")
 parser.add_argument("--name", required=True, help="file name of the views")
 parser.add_argument("--top", required=True, help="cell name of the block")
 parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"], help="corners of the Liberty views")
+parser.add_argument("--modes", nargs="+", default=["func", "shift"], help="modes of the models and constraints")
+parser.add_argument("--held", nargs="*", default=["func:scan_en", "shift:rst_n"],
+                    help="MODE:PORT, the input that a mode holds constant, which has no arcs in its models")
+parser.add_argument("--constant", nargs="*", default=[], help="outputs tied to a constant, which have no arcs")
 parser.add_argument("--output", default="m_axis_tvalid", help="output whose clock-to-output is compared")
 parser.add_argument("--clock", default="clk")
 args = parser.parse_args()
@@ -30,8 +34,19 @@ def expand(name, msb, lsb):
 
 
 # FILES
-files = {kind: args.views / f"{args.name}.{kind}" for kind in ("gds", "lef", "v", "spef", "sdc")}
-files.update({corner: args.views / f"{args.name}_{corner}.lib" for corner in args.corners})
+# The functional models keep the block's name; those of other modes carry the mode in theirs.
+def model_name(mode):
+    return args.name if mode == "func" else f"{args.name}_{mode}"
+
+
+held = dict(entry.split(":") for entry in args.held)
+files = {kind: args.views / f"{args.name}.{kind}" for kind in ("gds", "lef", "v", "spef")}
+for table in ("clock_arrival", "accuracy"):
+    files[table] = args.views / f"{args.name}_{table}.txt"
+for mode in args.modes:
+    for corner in args.corners:
+        files[("lib", mode, corner)] = args.views / f"{model_name(mode)}_{corner}.lib"
+        files[("sdc", mode, corner)] = args.views / f"{args.name}_{mode}_{corner}.sdc"
 present = {}
 for kind, path in files.items():
     if not path.is_file():
@@ -89,43 +104,66 @@ if "lef" in present:
               f"blockage on {sorted(blocked)}")
 
 # LIBERTY
+# Each model has the clock and every port, and every port but the clock and the mode's held
+# input has its arcs: setup and hold on inputs, clock-to-output on outputs.
 delays = {}
-for corner in args.corners:
-    if corner not in present:
-        continue
-    path = present[corner]
-    text = (gzip.open(path, "rt") if path.suffix == ".gz" else open(path)).read()
-    if not re.search(rf'cell\s*\(\s*"?{re.escape(args.top)}"?\s*\)', text):
-        fail(f"{path.name} has no cell {args.top}")
-    pins = {}
-    for match in re.finditer(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text, re.M):
-        pins[match.group(1)] = match.end()
-    if args.clock not in pins:
-        fail(f"{path.name} has no clock pin {args.clock}")
-    else:
-        head = text[pins[args.clock]:pins[args.clock] + 400]
-        if not re.search(r"clock\s*:\s*true", head):
+for mode in args.modes:
+    for corner in args.corners:
+        if ("lib", mode, corner) not in present:
+            continue
+        path = present[("lib", mode, corner)]
+        text = (gzip.open(path, "rt") if path.suffix == ".gz" else open(path)).read()
+        if not re.search(rf'library\s*\(\s*"?{re.escape(model_name(mode))}_{corner}"?\s*\)', text):
+            fail(f"{path.name} is not library {model_name(mode)}_{corner}")
+        if not re.search(rf'cell\s*\(\s*"?{re.escape(args.top)}"?\s*\)', text):
+            fail(f"{path.name} has no cell {args.top}")
+        pins = {}
+        for match in re.finditer(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text, re.M):
+            pins[match.group(1)] = match.end()
+        starts = sorted(pins.values())
+        bodies = {}
+        for name, start in pins.items():
+            following = [offset for offset in starts if offset > start]
+            bodies[name] = text[start:following[0] if following else len(text)]
+        if args.clock not in pins:
+            fail(f"{path.name} has no clock pin {args.clock}")
+        elif not re.search(r"clock\s*:\s*true", bodies[args.clock][:400]):
             fail(f"{path.name} does not mark {args.clock} as a clock")
-    for name in sorted(ports - set(pins)):
-        fail(f"{path.name} lacks port {name}")
-    if args.output in pins:
-        start = pins[args.output]
-        following = [offset for offset in pins.values() if offset > start]
-        body = text[start:min(following) if following else len(text)]
-        first = [float(value) for value in re.findall(r'cell_(?:rise|fall)\s*\(\w+\)\s*\{\s*values\s*\(\s*"([-\d.]+)', body)]
-        if first:
-            delays[corner] = max(first)
-            print(f"{path.name}: {args.output} clock-to-output {delays[corner]:.1f} ps")
+        for name in sorted(ports - set(pins)):
+            fail(f"{path.name} lacks port {name}")
+        for name in sorted(set(pins) & ports - {args.clock} - set(args.constant)):
+            body = bodies[name]
+            kinds = set(re.findall(r"timing_type\s*:\s*(\w+)", body))
+            direction = re.search(r"direction\s*:\s*(\w+)", body)
+            direction = direction.group(1) if direction else "unknown"
+            if name == held.get(mode):
+                if kinds & {"setup_rising", "hold_rising", "rising_edge"}:
+                    fail(f"{path.name}: {name} has arcs although mode {mode} holds it")
+            elif direction == "input":
+                for kind in ("setup_rising", "hold_rising"):
+                    if kind not in kinds:
+                        fail(f"{path.name}: input {name} has no {kind} arc")
+            elif direction == "output" and "rising_edge" not in kinds:
+                fail(f"{path.name}: output {name} has no clock-to-output arc")
+        if args.output in pins:
+            first = [float(value) for value in
+                     re.findall(r'cell_(?:rise|fall)\s*\(\w+\)\s*\{\s*values\s*\(\s*"([-\d.]+)', bodies[args.output])]
+            if first:
+                delays[(mode, corner)] = max(first)
+                print(f"{path.name}: {args.output} clock-to-output {delays[(mode, corner)]:.1f} ps")
+            else:
+                fail(f"{path.name} has no clock-to-output arc on {args.output}")
         else:
-            fail(f"{path.name} has no clock-to-output arc on {args.output}")
-    else:
-        fail(f"{path.name} lacks port {args.output}")
+            fail(f"{path.name} lacks port {args.output}")
 
 # CORNER ORDER
-order = [corner for corner in ("FF", "TT", "SS") if corner in delays]
-if len(order) == 3 and not delays["FF"] < delays["TT"] < delays["SS"]:
-    fail(f"{args.output} clock-to-output is not ordered FF < TT < SS: "
-         + ", ".join(f"{corner} {delays[corner]:.1f} ps" for corner in order))
+for mode in args.modes:
+    order = [corner for corner in ("FF", "TT", "SS") if (mode, corner) in delays]
+    values = [delays[(mode, corner)] for corner in order]
+    if len(order) == 3 and not values[0] < values[1] < values[2]:
+        label = "" if mode == "func" else f" in mode {mode}"
+        fail(f"{args.output} clock-to-output is not ordered FF < TT < SS{label}: "
+             + ", ".join(f"{corner} {value:.1f} ps" for corner, value in zip(order, values)))
 
 # PARASITICS
 if "spef" in present:
@@ -136,9 +174,25 @@ if "spef" in present:
         fail(f"the SPEF is not of {args.top}")
 
 # CONSTRAINTS
-if "sdc" in present:
-    if not re.search(rf"create_clock\b.*get_ports\s+{re.escape(args.clock)}\b", present["sdc"].read_text()):
-        fail(f"the SDC creates no clock on port {args.clock}")
+# Plain files only: the clock on its port, propagated, every budget a number, nothing sourced, and a
+# first line that names the layout and the mean clock arrival.
+for mode in args.modes:
+    for corner in args.corners:
+        if ("sdc", mode, corner) not in present:
+            continue
+        path = present[("sdc", mode, corner)]
+        text = path.read_text()
+        first = text.splitlines()[0] if text else ""
+        if not re.match(rf"#.* on \S+\.odb at {corner}, mean register clock arrival [-\d.]+ ps", first):
+            fail(f"{path.name} does not begin by naming its layout, corner and mean clock arrival")
+        if not re.search(rf"create_clock\b.*get_ports\s+{re.escape(args.clock)}\b", text):
+            fail(f"{path.name} creates no clock on port {args.clock}")
+        if not re.search(r"^set_propagated_clock\b", text, re.M):
+            fail(f"{path.name} does not propagate the clock")
+        commands = "\n".join(line for line in text.splitlines() if not line.lstrip().startswith("#"))
+        for word in ("source", "reference_pin", "at_mean_arrival", "mean_clock_arrival", "$"):
+            if word in commands:
+                fail(f"{path.name} still holds '{word}'")
 
 # LAYOUT
 if "gds" in present:

@@ -1,0 +1,6 @@
+create_clock -name clk -period 1000 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+set_input_delay -clock clk -max 684.765 [get_ports {s_axis_tdata[*] s_axis_tkeep}]
+set_input_delay -clock clk -min 239.012 [get_ports {s_axis_tdata[*]}]
+set_output_delay -clock clk -max 240.958 [get_ports m_axis_tvalid]
+set_output_delay -clock clk -min -264.735 [get_ports m_axis_tvalid]
