@@ -15,6 +15,8 @@ INTEGRATION_DEF = $(FINAL_DEF)
 INTEGRATION_NETLIST = $(FINAL_NETLIST)
 INTEGRATION_CLOCKS = $(BUILD)/reports/6_2_clock_tree.txt
 INTEGRATION_POWER = $(SIGNOFF_OUT)
+INTEGRATION_ACCURACY = $(BUILD)/views/$(DESIGN)_accuracy.txt
+INTEGRATION_ARRIVAL = $(BUILD)/views/$(DESIGN)_clock_arrival.txt
 INTEGRATION_RUN =
 INTEGRATION_TABLES = doc/integration_tables.rst
 INTEGRATION_CASES = tests/cases/integration_tiny
@@ -27,7 +29,8 @@ integration_tables = $(PYTHON) scripts/integration_tables.py --lef $(1) --tech-l
 
 integration-tables: $(INTEGRATION_LEF) $(INTEGRATION_DEF) $(INTEGRATION_NETLIST)
 	$(call integration_tables,$(INTEGRATION_LEF),$(INTEGRATION_DEF),$(INTEGRATION_NETLIST),$(INTEGRATION_CLOCKS),\
-	  $(INTEGRATION_POWER),$(INTEGRATION_RUN),$(INTEGRATION_TABLES))
+	  $(INTEGRATION_POWER),$(INTEGRATION_RUN),$(INTEGRATION_TABLES)) \
+	  --accuracy $(INTEGRATION_ACCURACY) --arrival $(INTEGRATION_ARRIVAL)
 
 # The script must pass on the tiny case, and fail on a pin drawn as a polygon, on a clock report
 # cut before its corner table and on missing power reports.
