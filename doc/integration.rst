@@ -8,11 +8,12 @@ specification, and its function in the specification. The SoC works from the han
 alone (GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode), so everything below is
 taken from them or from the reports of the run that made them.
 
-The figures are from run 07, the whole sign-off run that passed on the layout built from commit
-6cc0e55 (run record "Sign-off on the tightened power grid"). The tables are written by
-``scripts/integration_tables.py`` from that layout's abstract, final DEF, final netlist, routed
-clock-tree check and power runs (``make integration-tables``), and each names its run, as every
-figure in the text does. All of them will be taken again from the final layout.
+The figures are from release 1.0: run 10, the whole sign-off run from an empty build folder in a
+clean checkout of commit e2c660d, and run 11, the release run on the same layout (run record
+"Closure on the frozen outline"). The tables are written by ``scripts/integration_tables.py``
+from that layout's abstract, final DEF, final netlist, routed clock-tree check, power runs and
+hand-off views (``make integration-tables``), and each names its run, as every figure in the text
+does.
 
 Outline and pins
 ----------------
@@ -120,15 +121,14 @@ The SoC connects to the M9 straps, and there are two ways to do it:
   net. This suits any orientation.
 
 The static drop is held to 2% per rail for the block and its feed together, because the drops of
-the two levels add. Sign-off run 07 gives the block 1.22% on VDD (8.56 mV) and 1.54% on VSS
+the two levels add. Sign-off run 10 gives the block 1.23% on VDD (8.58 mV) and 1.54% on VSS
 (10.8 mV) at the typical corner (0.7 V) with the full-load power, taking every M9 strap as an
 ideal supply along its whole length. The worst point is the profile register file's clock gate
-near (143.1, 88.8) um. That leaves the SoC 0.78% (5.4 mV) on VDD and 0.46% (3.2 mV) on VSS from
+near (143.1, 88.8) um. That leaves the SoC 0.77% (5.4 mV) on VDD and 0.46% (3.2 mV) on VSS from
 its supply to the block's straps, and the drop along an M9 strap between the SoC's feed points
 counts against that share, since the block's figure assumed none. Each copy draws about 135 mA
-at full load (94.80 mW at 0.7 V, sign-off run 07), and four copies about 542 mA. These figures
-are estimates, as set out under Typical-only SRAM views. The final figures will come from the
-sign-off run on the final layout.
+at full load (94.59 mW at 0.7 V, sign-off run 10), and four copies about 541 mA. These figures
+are estimates, as set out under Typical-only SRAM views.
 
 Clock
 -----
@@ -144,8 +144,8 @@ macros' input hold, so the skew over all pins is wider than that over the regist
 For balancing, the SoC's tree should deliver the clock to each copy's ``clk`` pin earlier than
 to the front-end and controller registers that exchange data with it, by the block's mean
 insertion delay at the corner it balances at. The port budgets are counted from the mean over
-the registers alone, which sign-off run 07 puts at 262.2 ps at SS, 191.7 ps at TT and 152.7 ps at
-FF. The 281 port registers lie within 20.1 ps of that mean at SS (sign-off run 07, port skew,
+the registers alone, which sign-off run 10 puts at 265.2 ps at SS, 193.8 ps at TT and 154.2 ps at
+FF. The 282 port registers lie within 22.0 ps of that mean at SS (sign-off run 10, port skew,
 limit 50 ps). Because the insertion delay scales with the corner, a tree balanced at one corner
 keeps a residue at the others, which the SoC's own timing must cover. The copies exchange no
 data, so the skew between their clock pins matters only through the neighbours.
@@ -247,7 +247,9 @@ Scan
 In scan shift ``scan_en`` is 1 and ``rst_n`` is held high, and the 16 chains shift from
 ``scan_in[i]`` to ``scan_out[i]`` on each rising edge of ``clk``. ``scan_en`` also opens every
 clock gate. In functional operation ``scan_en`` must be 0, and ``scan_out`` carries no function.
-The chains were stitched by location in the layout:
+The chains are stitched in the layout once the clock tree is built: the flops are grouped by
+the clock net at their clock pin, the groups are dealt to the chains from south to north, and
+each chain runs west to east through its groups.
 
 .. include:: integration_tables.rst
    :start-after: .. BEGIN chains
@@ -256,7 +258,7 @@ The chains were stitched by location in the layout:
 Each scan flop passes on its inverted output (QN), so a chain with an odd number of flops and
 inverters hands the tester the complement of the bits shifted in, as the last column shows. The
 project's scan check shifted a pattern through all 16 chains of the same netlist in simulation
-and passed (scan check on the layout of run 07).
+and passed (scan check of run 10).
 
 Power
 -----
@@ -270,8 +272,8 @@ bench run's activity on the final netlist at the typical corner:
    :end-before: .. END power
 
 The full load is the sustained workload, three occasions back to back. The half load is one
-occasion in two, and idle is configured with no occasion. In sign-off run 07 the standard cells
-fall to 52.0% of their full-load power at half load and 1.9% at idle, against targets of at most
+occasion in two, and idle is configured with no occasion. In sign-off run 10 the standard cells
+fall to 52.1% of their full-load power at half load and 2.0% at idle, against targets of at most
 60% and 15%. The macro power barely follows the load, for the reasons given below.
 
 Typical-only SRAM views
@@ -282,16 +284,16 @@ flow uses at every corner, and no layout. These figures rest on them and are est
 
 - Timing. The constraints derate the SRAMs' cell delays by 10% (0.90 early, 1.10 late) in place
   of the 5% used elsewhere. The SRAM read paths, the setup and hold at SRAM inputs, and the
-  31.7 to 39.8 ps by which the SRAM clock pins lead their launching registers (clock check of
-  run 07) rest on the typical view. The worst setup and hold paths of sign-off run 07 (+43.1 ps
-  at SS, +5.8 ps at FF) run between registers, and the SRAM paths' own margins were not listed
+  30.8 to 38.7 ps by which the SRAM clock pins lead their launching registers (clock check of
+  run 10) rest on the typical view. The worst setup and hold paths of sign-off run 10 (+45.9 ps
+  at SS, +9.0 ps at FF) run between registers, and the SRAM paths' own margins were not listed
   apart. The block's port paths begin and end at registers, since every SRAM input comes from a
   register and every SRAM output goes straight into one (specification, Memories).
 - Power. The macro column is the 34 mW that the sign-off configuration adds for the macros
   (4 mW for each bank SRAM and 2 mW for the profile register file, the allowance of the
   statement of work) plus the typical Liberty's own figures, which charge each bank SRAM about
   2.8 mW even with its enable low (idle run of sign-off run 07, power by instance).
-- IR drop. The drops of 1.22% and 1.54% take the macros' currents from that same power, so
+- IR drop. The drops of 1.23% and 1.54% take the macros' currents from that same power, so
   they are estimates too.
 - Layout. The SRAM cells in the GDS are empty, so the SoC's DRC and LVS see no SRAM layout.
 
@@ -307,8 +309,8 @@ What was not checked
 - Power and IR drop were found at the typical corner only, and the drop is static.
 - The clock figures are those of the block alone with the sign-off driver on ``clk``. The SoC's
   tree and the copies' placement are not in them.
-- The DRC deck ran on 69 of the die's 345 windows (sign-off run 07), so a rule can fail outside
-  the sample.
+- The DRC deck ran on 69 of the die's 345 windows (sign-off runs 10 and 11), so a rule can fail
+  outside the sample.
 
 Views
 -----
@@ -316,28 +318,80 @@ Views
 ``make views`` builds the hand-off views into ``build/prach/views/`` from the final layout, and
 reads each of them back.
 
-==========================================  ==========================================================
-view                                        contents
-==========================================  ==========================================================
-``prach.gds``                               the final layout with the standard cells merged in; the
-                                            SRAM cells are empty, as the kit's macros are
-``prach.lef``                               the abstract: signal pins on M4 and M5, VDD and VSS as
-                                            pins on their M8 and M9 straps, M1 to M7 obstructed over
-                                            the whole block
-``prach_SS.lib``, ``_TT.lib``, ``_FF.lib``  timing models, one per corner, each written with that
-                                            corner's libraries alone and the extracted parasitics,
-                                            without the port driving cell in any arc
-``prach.v``                                 the final netlist, without supply connections
-``prach.spef``                              the parasitics; the kit's extraction rules have one
-                                            corner, so one file serves every corner
-``prach.sdc``                               the functional constraints as signed off; they source the
-                                            sign-off command's helper that places the port budgets at
-                                            the mean clock arrival
-==========================================  ==========================================================
+================================================  ========================================================
+view                                              contents
+================================================  ========================================================
+``prach.gds``                                     the final layout with the standard cells merged in; the
+                                                  SRAM cells are empty, as the kit's macros are
+``prach.lef``                                     the abstract: signal pins on M4 and M5, VDD and VSS as
+                                                  pins on their M8 and M9 straps, M1 to M7 obstructed over
+                                                  the whole block
+``prach.v``                                       the final netlist, without supply connections; it still
+                                                  holds the filler and tap cells, which a timer links as
+                                                  empty cells
+``prach.spef``                                    the parasitics; the kit's extraction rules have one
+                                                  corner, so one file serves every corner
+``prach_SS.lib``, ``_TT.lib``, ``_FF.lib``        functional timing models, ``scan_en`` held at 0
+``prach_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``  shift timing models, ``rst_n`` held at 1, with arcs on
+                                                  ``scan_in``, ``scan_en`` and ``scan_out``
+``prach_func_SS.sdc`` to ``prach_shift_FF.sdc``   the block's constraints for each mode and corner, plain
+                                                  SDC that sources nothing
+``prach_clock_arrival.txt``                       the clock arrivals that the plain constraints use
+``prach_accuracy.txt``                            the models' port arcs against the block's own timing
+================================================  ========================================================
 
-The router reads the abstract back, and its pins must equal the block's ports. A check script
-then confirms that every view is present and not empty, that the LEF's signal pins equal the
-netlist's ports, that each Liberty file has the clock and every port, and that the
-clock-to-output of ``m_axis_tvalid`` rises from FF to TT to SS (243.6, 321.6 and 458.2 ps on the
-signed-off layout of run 07). In the models ``scan_en`` is held at 0, so it has a capacitance but
-no arcs.
+Each model is written in a session of its own with that corner's libraries alone and the
+extracted parasitics, from the mode's constraints without the port driving cell, which the
+model would otherwise add to every arc. The models carry the block's derates in their setup and
+hold arcs, but their clock-to-output arcs are written without derates and without clock
+uncertainty, so the SoC applies its own 5% cell derate to each copy and its own uncertainty.
+Bits 31 to 28 of ``m_axis_tdata`` are tied to 0 and have no arcs.
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraints place the port budgets at the mean clock arrival through the sign-off
+command's helper, which the SoC does not have. The plain files are written from a session on the
+final layout behind the routed tree: each port budget is counted from the register nearest the
+mean arrival at that corner, and that register's arrivals are written in as numbers. An input
+delay adds its late arrival to ``-max`` and its early arrival to ``-min``, and an output delay
+subtracts the early arrival from ``-max`` and the late one from ``-min``. A second session times
+the block with each plain file, and every port's slack must equal that of the project's
+constraints within 1 ps. Each plain file is then read by the open timer alone, with the hand-off
+netlist, parasitics and the corner's libraries, and the step fails on an error, an unknown
+object, a warning while reading or a port without constrained paths.
+
+.. include:: integration_tables.rst
+   :start-after: .. BEGIN arrival
+   :end-before: .. END arrival
+
+Note two limits of the plain files:
+
+- With a reference register, the timer credits an output budget with the clock path that the
+  launching register shares with the reference register inside the block (8 to 25 ps at SS).
+  A register in the SoC shares none of that path, so the true budget outside is tighter than the
+  file's by that credit. The files keep it, so that they time the block as sign-off does.
+- Sign-off's own session chose a different reference register on the layout of run 07, so
+  the plain files' port slacks lay up to 6.6 ps from sign-off's (``m_axis_tvalid`` hold at SS)
+  and mostly within 1.6 ps; this was not measured again on the released layout. The open timer
+  alone reads the same files up to 13.4 ps away from the layout tool's session on the released
+  layout (``s_axis_tuser`` hold at SS, more slack in the open timer) and within 1.7 ps on every
+  other port.
+
+Model accuracy
+~~~~~~~~~~~~~~
+
+For each corner and mode, the models' port arcs are compared with the block's own timing of
+the same ports on the layout, both from the ``clk`` port with every outside delay at zero, a
+40 ps input slew and the constraints' loads. The block is timed on the layout with its
+parasitics, and each model in the open timer as the only cell of a wrapper netlist. A difference
+over 5 ps fails unless the view script states its reason.
+
+.. include:: integration_tables.rst
+   :start-after: .. BEGIN accuracy
+   :end-before: .. END accuracy
+
+The clock-to-output of ``m_axis`` differs between the modes because shift mode loads every output
+with 4 fF instead of 10 fF. A check script confirms that every view is present and not empty,
+that the LEF's signal pins equal the netlist's ports, that each model has the clock, every port
+and the arcs of its mode, and that every clock-to-output rises from FF to TT to SS.

@@ -590,8 +590,10 @@ samples it low, so no combinational path runs from ``rst_n`` to an output. The m
 register stages and the clock gates' opening.
 
 Every flip-flop is replaced by a scan flip-flop after the floorplan, and the flip-flops are
-stitched into 16 chains by location after a first global placement. In scan shift ``scan_en`` is
-1 and ``rst_n`` is held high.
+stitched into 16 chains by location after a first global placement. Once the clock tree is
+built, the chains are stitched again by clock leaf, so that consecutive flops share a clock net
+and a scan hop needs no hold buffer. In scan shift ``scan_en`` is 1 and ``rst_n`` is held high,
+and ``scan_en`` is timed at the shift clock, so it changes only at the shift rate.
 
 SRAM inputs come straight from registers, and SRAM outputs go straight into registers. The bank
 macros need 50 ps of hold at their inputs, which is met by tapping their clock pins 30 to 40 ps

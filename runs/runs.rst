@@ -120,3 +120,27 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 0
      - 0 judged deck markers (69 windows), LVS clean; drop 1.22% VDD, 1.54% VSS
      - 13,046 placed, 5,899 macros
+   * - `07_closure <07_closure.rst>`_ (70,064 cells), run 08 (make signoff from an empty build folder), record failed on the moved figures
+     - fill, final DEF and GDS
+     - +45.9
+     - 0
+     - +9.0
+     - 0
+     - 0 judged deck markers (69 windows), LVS clean; drop 1.23% VDD, 1.54% VSS
+     - 12,943 placed, 5,899 macros
+   * - `07_closure <07_closure.rst>`_ (70,064 cells), run 09 (--record on the layout of run 08), SIGNOFF PASS
+     - fill, final DEF and GDS
+     - +45.9
+     - 0
+     - +9.0
+     - 0
+     - 0 judged deck markers (69 windows), LVS clean; drop 1.23% VDD, 1.54% VSS
+     - 12,943 placed, 5,899 macros
+   * - `08_release <08_release.rst>`_ (70,064 cells), runs 10 (make signoff from an empty build folder) and 11 (--release)
+     - fill, final DEF and GDS
+     - +45.9
+     - 0
+     - +9.0
+     - 0
+     - 0 judged deck markers (69 windows), LVS clean; drop 1.23% VDD, 1.54% VSS
+     - 12,943 placed, 5,899 macros
