@@ -171,6 +171,25 @@ The specification (Size) derives each unit's cells from its datapath. The derive
 69,018 cells against the 70,064 synthesized at the RTL freeze, and every unit lies within 8% of
 its own count.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 5fe3145, with no HOME, passed in 9 minutes 43 seconds;
+the function step, which now runs coverage beside lock, design, bench and mutants, took 272 s:
+
+.. code-block:: text
+
+   model passed 13
+   unit-canceller passed 16
+   unit-lane passed 7
+   unit-peak passed 16
+   own-checks-fail passed 10
+   function passed 272
+   flow passed 66
+   equivalence passed 30
+   early passed 149
+   9 passed, 0 failed
+
 Figures
 -------
 
@@ -246,7 +265,8 @@ Items
 item                                      outcome
 ========================================  ==========================================================
 outline in the limits                     fixed: the goal passes at 32,838 um2
-coverage in CI                            fixed: CI's function step runs coverage
+coverage in CI                            fixed: CI's function step runs coverage; CI passed in
+                                          9 min 43 s
 scan enable timing                        fixed: timed in shift mode at 2.0 ns, +7.47 ns setup
 hold buffers                              fixed: 3,522 to 1,104 (scan hops 2,855 to 381)
 equivalence of the hand-off netlist       fixed in two steps; the direct proof stays undecided
@@ -259,6 +279,5 @@ What was not checked
 --------------------
 
 The DRC deck ran on the 69 windows that sign-off draws by default. The SRAM figures rest on
-typical-only views and are estimates. CI's time with coverage was not measured here; CI runs
-it at landing. Why the project's worst-path session reads some multiplier paths up to 8 ps
+typical-only views and are estimates. Why the project's worst-path session reads some multiplier paths up to 8 ps
 below sign-off was not found.
