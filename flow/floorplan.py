@@ -20,7 +20,8 @@ def outline(design, settings):
     site_w, site_h = design["site"]
     aspect = settings["outline"]["aspect"]
     macro_area = sum(m["width"] * m["height"] for m in design["macros"])
-    core_area = (design["cell_area"] + macro_area) / settings["outline"]["utilization"]
+    sizing_area = settings["outline"].get("cell_area", design["cell_area"])
+    core_area = (sizing_area + macro_area) / settings["outline"]["utilization"]
 
     # An even number of rows makes a core of exactly 3:2 in whole sites.
     rows = 2 * round(math.sqrt(core_area / aspect) / site_h / 2)
