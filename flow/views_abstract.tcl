@@ -3,8 +3,19 @@ source flow/load.tcl
 set views $::env(VIEWS)
 set name $::env(VIEW_NAME)
 
-# NETLIST
-write_verilog $views/$name.v
+# NETLISTS
+# The timing netlist leaves out the filler and tap cells, which have no signal pins. The layout
+# netlist keeps every placed cell, for LVS.
+set physical_only {}
+foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] getName }]] {
+  set type [[[ord::get_db] findMaster $master] getType]
+  if {$type in {CORE_SPACER CORE_WELLTAP}} {
+    lappend physical_only $master
+  }
+}
+puts "physical-only masters left out of the timing netlist: $physical_only"
+write_verilog -remove_cells $physical_only $views/$name.v
+write_verilog $views/${name}_layout.v
 
 # SUPPLY PINS
 # The abstract blocks every layer that carries shapes across the whole die. The supply metal on

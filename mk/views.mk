@@ -34,7 +34,7 @@ timing_run = $(1):$(2):$(VIEW_WORK)/block_$(1)_$(2).txt:$(VIEW_WORK)/model_$(1)_
 
 VIEW_MODELS = $(call each_view,model_file)
 VIEW_CONSTRAINTS = $(call each_view,plain_file)
-VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _clock_arrival.txt _accuracy.txt) \
+VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v _layout.v .spef _clock_arrival.txt _accuracy.txt) \
   $(VIEW_MODELS) $(VIEW_CONSTRAINTS)
 VIEW_READ_BACKS = $(VIEW_WORK)/read_back_models.txt $(call each_view,read_back_file)
 
@@ -54,11 +54,17 @@ $(VIEWS)/$(DESIGN).spef: $(FINAL_SPEF)
 
 # ABSTRACT AND NETLIST
 $(eval $(call stamp,views_abstract,$(BUILD)/6_1_fill.odb flow/views_abstract.tcl $(LAYOUT_COMMON)))
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(BUILD)/stamps/views_abstract
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_layout.v &: $(BUILD)/stamps/views_abstract
 	@mkdir -p $(VIEWS)
 	@$(call run_layout_script,flow/views_abstract.tcl,views_abstract,VIEWS=$(VIEWS) VIEW_NAME=$(DESIGN)) \
 	  || (tail -20 $(BUILD)/logs/views_abstract.log; exit 1)
 	@grep "^abstract read back" $(BUILD)/logs/views_abstract.log
+	@! grep -q -E "(FILLER|TAPCELL)[A-Za-z0-9_]* " $(VIEWS)/$(DESIGN).v \
+	  || (echo "the timing netlist still holds filler or tap cells"; exit 1)
+	@grep -q -E "TAPCELL[A-Za-z0-9_]* " $(VIEWS)/$(DESIGN)_layout.v \
+	  || (echo "the layout netlist holds no tap cell"; exit 1)
+	@echo "timing netlist: $$(grep -c -E '^ *[A-Za-z0-9_]+_ASAP7_75t_[RLS]+ ' $(VIEWS)/$(DESIGN).v) cells," \
+	  "layout netlist: $$(grep -c -E '^ *[A-Za-z0-9_]+_ASAP7_75t_[RLS]+ ' $(VIEWS)/$(DESIGN)_layout.v) cells"
 
 # MODEL CONSTRAINTS
 # The models' constraints lose their port driving cell, which the model would otherwise add to
