@@ -59,12 +59,6 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_layout.v &: $(BUI
 	@$(call run_layout_script,flow/views_abstract.tcl,views_abstract,VIEWS=$(VIEWS) VIEW_NAME=$(DESIGN)) \
 	  || (tail -20 $(BUILD)/logs/views_abstract.log; exit 1)
 	@grep "^abstract read back" $(BUILD)/logs/views_abstract.log
-	@! grep -q -E "(FILLER|TAPCELL)[A-Za-z0-9_]* " $(VIEWS)/$(DESIGN).v \
-	  || (echo "the timing netlist still holds filler or tap cells"; exit 1)
-	@grep -q -E "TAPCELL[A-Za-z0-9_]* " $(VIEWS)/$(DESIGN)_layout.v \
-	  || (echo "the layout netlist holds no tap cell"; exit 1)
-	@echo "timing netlist: $$(grep -c -E '^ *[A-Za-z0-9_]+_ASAP7_75t_[RLS]+ ' $(VIEWS)/$(DESIGN).v) cells," \
-	  "layout netlist: $$(grep -c -E '^ *[A-Za-z0-9_]+_ASAP7_75t_[RLS]+ ' $(VIEWS)/$(DESIGN)_layout.v) cells"
 
 # MODEL CONSTRAINTS
 # The models' constraints lose their port driving cell, which the model would otherwise add to
@@ -161,11 +155,14 @@ views: $(VIEW_FILES) $(VIEW_READ_BACKS)
 check-views:
 	$(CHECK_VIEWS)
 
-# The checks must reject views whose fast corner is slower than the typical one, and
-# constraints that name a port the netlist lacks, and say why.
+# The checks must reject views whose fast corner is slower than the typical one, a timing
+# netlist that holds filler cells, and constraints that name a port the netlist lacks, and say
+# why.
 check-views-fails:
 	$(call expect_failure,views,$(PYTHON) scripts/check_views.py tests/cases/views_misordered --name tiny \
 	  --top tiny_top --corners $(VIEW_CORNERS) --modes func,^FAIL m_axis_tvalid clock-to-output is not ordered)
+	$(call expect_failure,views_netlists,$(PYTHON) scripts/check_views.py tests/cases/views_filler --name tiny \
+	  --top tiny_top --corners $(VIEW_CORNERS) --modes func,^FAIL the timing netlist holds 1 filler or tap cells)
 	$(call expect_failure,views_read_back,$(PYTHON) scripts/views_read_back.py sdc tests/cases/views_unknown_port.sdc \
 	  --netlist tests/cases/views_misordered/tiny.v --top tiny_top --libs $(call view_libs,SS) --timer $(OPEN_TIMER) \
 	  --log $(SCRIPT_CASES)/views_read_back.log,^FAIL timer warning: .*s_axis_tkeep)

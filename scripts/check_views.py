@@ -43,6 +43,7 @@ held = dict(entry.split(":") for entry in args.held)
 files = {kind: args.views / f"{args.name}.{kind}" for kind in ("gds", "lef", "v", "spef")}
 for table in ("clock_arrival", "accuracy"):
     files[table] = args.views / f"{args.name}_{table}.txt"
+files["layout_v"] = args.views / f"{args.name}_layout.v"
 for mode in args.modes:
     for corner in args.corners:
         files[("lib", mode, corner)] = args.views / f"{model_name(mode)}_{corner}.lib"
@@ -69,6 +70,33 @@ if "v" in present:
             for name in names.split(","):
                 ports.update(expand(name.strip().lstrip("\\"), msb, lsb))
         print(f"netlist: {len(ports)} ports")
+
+# NETLISTS
+# The timing netlist holds no cell without signal pins. The layout netlist holds the same cells
+# and the filler and tap cells besides.
+PHYSICAL_ONLY = re.compile(r"^\s*((?:FILLER|FILLERxp5|TAPCELL|DECAP)\w*)\s+(\S+)\s*\(", re.M)
+CELL = re.compile(r"^\s*(\w+_ASAP7_75t_\w+|fake\w+)\s+(\S+)\s*\(", re.M)
+
+
+def cells(path):
+    every = {name: master for master, name in CELL.findall(path.read_text())}
+    physical = {name for _, name in PHYSICAL_ONLY.findall(path.read_text())}
+    return every, physical
+
+
+if "v" in present:
+    timing, physical = cells(present["v"])
+    if physical:
+        fail(f"the timing netlist holds {len(physical)} filler or tap cells, such as {min(physical)}")
+    if "layout_v" in present:
+        layout, layout_physical = cells(present["layout_v"])
+        logic = {name: master for name, master in layout.items() if name not in layout_physical}
+        if logic != {name: master for name, master in timing.items() if name not in physical}:
+            fail("the layout netlist's logic cells differ from the timing netlist's")
+        if not any("TAPCELL" in layout[name] for name in layout_physical):
+            fail("the layout netlist holds no tap cell")
+        print(f"netlists: {len(timing)} cells for timing, {len(layout)} for layout "
+              f"({len(layout_physical)} filler and tap cells)")
 
 # ABSTRACT
 if "lef" in present:
