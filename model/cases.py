@@ -4,7 +4,7 @@ import numpy as np
 
 from model import scenario
 from model.detector import (SAMPLE_BEATS, Config, Detector, process, profile, profile_mean,
-                            window_bins, window_count)
+                            report_beat, window_bins, window_count)
 from model.packets import (END_LINE, SINK_KEEP, SINK_NEVER, SINK_RANDOM, SINK_READY, Control,
                            config_packet, config_words, input_line, output_line, packet,
                            sample_packet, sample_words)
@@ -504,6 +504,14 @@ def cancel():
     occasion = case.samples(residual)
     assert [(r.index, r.search) for r in occasion.outcome.reports] == [(3, 0), (8, 1)]
     assert occasion.outcome.reports[1].power < profile_mean(profile(residual, 96)) >> 8
+
+    edge_occasions(case)
+    edge_cost_occasions(case)
+    notes = release_notes(case)
+    assert len(notes) >= 15
+    case.notes += ["Release 1.0 got the occasions below wrong. Each extra report it gave is a "
+                   "false preamble, the lobe that cancelling a user left in the next window, "
+                   "or a second user within two bins of a cancelled one."] + notes
     return case
 
 
@@ -614,6 +622,132 @@ def roots():
                                          if order.index(p[0]) * 10 + p[1] == report.index)
             assert abs(report.advance - 256 * delay) <= 70
     return case
+
+
+def release_reports(outcome):
+    # Release 1.0 had no mask but listed and cancelled the same users, so it reported the
+    # first detection of every index.
+    seen = set()
+    reports = []
+    for detections in outcome.detections:
+        for detection in detections:
+            if detection.index not in seen:
+                seen.add(detection.index)
+                reports.append(detection)
+    return reports
+
+
+def release_notes(case):
+    notes = []
+    for position, occasion in enumerate(case.detector.occasions):
+        beats = {report_beat(report) for report in occasion.outcome.reports}
+        before = release_reports(occasion.outcome)
+        extra = [report for report in before if report_beat(report) not in beats]
+        if not extra:
+            continue
+        before = {report_beat(report) for report in before}
+        missing = [report for report in occasion.outcome.reports
+                   if report_beat(report) not in before]
+        text = ", ".join(f"index {r.index} at bin {r.bin} in search {r.search}" for r in extra)
+        note = f"Occasion {position}: release 1.0 also reported {text}"
+        if missing:
+            text = ", ".join(f"index {r.index} at bin {r.bin} in search {r.search}"
+                             for r in missing)
+            note += f", but not {text}"
+        notes.append(note + ".")
+    return notes
+
+
+def edge_occasions(case):
+    base = len(case.detector.occasions)
+    case.notes += [
+        f"Occasions {base} to {base + 5}: one user of root 25 near the far edge of window 1, "
+        "amplitude 0.1, noise 0.002, Ncs 13 and pass limit 3, at delays 12.25 to 12.875 samples "
+        f"in steps of 1/8, and occasions {base + 6} to {base + 11} the same in window 9. Each "
+        "gives exactly one report, in its own window or, where its peak bin belongs to the next "
+        "window, in that one. The lobe that its cancellation leaves in the next window is "
+        "masked.",
+        f"Occasions {base + 12} to {base + 15} place the user in window 10 at Ncs 2, at delays "
+        "1.5 to 1.875.",
+        f"Occasion {base + 16} holds two users at Ncs 13, one at delay 12.5 in window 5 and one "
+        "in the middle of window 8. Both are reported, and the lobe of the first is masked."]
+    rng = np.random.RandomState(91)
+    case.config(root_count=1, roots=(25,), ncs=13, pass_limit=3)
+    for window in (1, 9):
+        for eighths in range(98, 104):
+            user = scenario.User(25, window, eighths / 8, scenario.gains(rng, 0.1))
+            occasion = case.samples(users_scene([user], 13, seed=100 * window + eighths))
+            assert len(occasion.outcome.reports) == 1
+
+    case.config(root_count=1, roots=(25,), ncs=2, pass_limit=3)
+    for eighths in range(12, 16):
+        user = scenario.User(25, 10, eighths / 8, scenario.gains(rng, 0.1))
+        occasion = case.samples(users_scene([user], 2, seed=2000 + eighths))
+        assert len(occasion.outcome.reports) == 1
+
+    case.config(root_count=1, roots=(25,), ncs=13, pass_limit=3)
+    users = [scenario.User(25, 5, 12.5, scenario.gains(rng, 0.1)),
+             scenario.User(25, 8, 6.0, scenario.gains(rng, 0.1))]
+    occasion = case.samples(users_scene(users, 13, seed=3000))
+    assert sorted(r.index for r in occasion.outcome.reports) == [5, 8]
+    assert occasion.outcome.stats["masked"]
+
+
+def edge_cost_occasions(case):
+    base = len(case.detector.occasions)
+    case.notes += [
+        f"Occasions {base} to {base + 6}: root 25, Ncs 13, pass limit 3. Each occasion has a "
+        "user A whose peak lies off the bin grid at the edge of its window, so its cancellation "
+        "leaves lobes in the next window.",
+        f"Occasion {base}: a second user B of the same root two bins from A, in the next window. "
+        "B is detected in search 1, masked, listed and cancelled, and never reported. This is "
+        "the cost of the mask.",
+        f"Occasion {base + 1}: B three bins from A is not masked and is reported in search 1.",
+        f"Occasion {base + 2}: A's lobe is masked in search 1 but listed and cancelled, so that "
+        "a weak user C six bins beyond the lobe, which the lobe hides in search 1, is reported "
+        "in search 2.",
+        f"Occasion {base + 3}: roots 25 and 77. A strong user of root 77 hides a weak one at A's "
+        "bin in search 0. Search 1 reports the weak user, because a mask holds only for its own "
+        "root.",
+        f"Occasions {base + 4} to {base + 6}: masks across the end of the profile. A at bin 0 "
+        "masks its lobe at bin 255. A at bin 255 masks a user B at bin 1, and a B at bin 2 is "
+        "reported.",
+        f"Release 1.0 reported B in occasions {base} and {base + 5}, and a false preamble for "
+        f"each of the other extra reports below. In occasion {base + 2} it gave index 5 to the "
+        "lobe instead of C."]
+    rng = np.random.RandomState(93)
+    at = scenario.at_bin
+    case.config(root_count=1, roots=(25,), ncs=13, pass_limit=3)
+
+    for bin in (185, 186):
+        users = [at(25, 13, 183, 0.2, rng, offset=0.3), at(25, 13, bin, 0.12, rng)]
+        occasion = case.samples(users_scene(users, 13, seed=bin))
+        reports = [(r.index, r.bin) for r in occasion.outcome.reports]
+        assert reports == ([(4, 183)] if bin == 185 else [(4, 183), (3, 186)])
+    second = case.detector.occasions[base].outcome.detections[1]
+    assert [(d.index, d.bin, d.masked) for d in second] == [(3, 185, True)]
+
+    users = [at(25, 13, 135, 0.3, rng, offset=0.4), at(25, 13, 142, 0.04, rng)]
+    occasion = case.samples(users_scene(users, 13, seed=142))
+    detections = occasion.outcome.detections
+    assert [(d.bin, d.masked) for d in detections[1]] == [(136, True)]
+    assert [(r.index, r.bin, r.search) for r in occasion.outcome.reports] == [(6, 135, 0),
+                                                                                (5, 142, 2)]
+
+    case.config(root_count=2, roots=(25, 77), ncs=13, pass_limit=3)
+    users = [at(25, 13, 231, 0.3, rng, offset=0.3), at(77, 13, 100, 0.6, rng),
+             at(77, 13, 231, 0.08, rng, offset=0.3)]
+    occasion = case.samples(users_scene(users, 13, seed=231))
+    assert (12, 231, 1) in [(r.index, r.bin, r.search) for r in occasion.outcome.reports]
+
+    case.config(root_count=1, roots=(25,), ncs=13, pass_limit=3)
+    occasion = case.samples(users_scene([at(25, 13, 0, 0.2, rng, offset=-0.3)], 13, seed=256))
+    assert [(d.bin, d.masked) for d in occasion.outcome.detections[1]] == [(255, True)]
+    for bin in (1, 2):
+        users = [at(25, 13, 255, 0.2, rng, offset=0.3), at(25, 13, bin, 0.12, rng)]
+        occasion = case.samples(users_scene(users, 13, seed=256 + bin))
+        reports = [(r.index, r.bin) for r in occasion.outcome.reports]
+        assert reports == ([(1, 255)] if bin == 1 else [(1, 255), (0, 2)])
 
 
 RUNS = (workload, halfload, idle, config, malformed, backpressure, ncs, cancel, saturation,
