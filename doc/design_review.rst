@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before any design work by working concrete cases through it. Each fault
 found is listed below with its fix and the test or run that covers it. Rows D1 and D2 come from a
-second reading of the plan, after the specification had been written.
+second reading of the plan, after the specification had been written. Row D3 is a defect of
+release 1.0, found by a sweep of the reference model after release and fixed in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +110,15 @@ second reading of the plan, after the specification had been written.
      - A window maximum is rejected when a bin within two of it, outside the window, holds more
        power (specification, Peaks and detection).
      - Model test of the neighbour-window case; bench run ``cancel``.
+   * - D3
+     - Release 1.0: one user of root 25 at Ncs 13 with a delay of 12.25 to 12.875 samples (peak
+       within 1.5 bins of a window edge) is cancelled on its integer bin, and the lobe it leaves
+       in the neighbouring window is reported in search 1 as a second preamble: 38 of 1,040
+       placements at each amplitude, and 66 of 256 at Ncs 2.
+     - high
+     - A cancelled user masks detections of its root within two bins of its peak for the rest
+       of the occasion. A masked detection is listed and cancelled but not reported
+       (specification, Lobes of cancelled users). The cost is a second user of the same root
+       within two bins of a cancelled one, which is never reported.
+     - Model tests of the window edge (sweeps at Ncs 13, 2, 6, 27 and 69, two users, the
+       mask's cost); bench run ``cancel``, occasions 5 to 28; the peak picker's unit vectors.

@@ -216,9 +216,9 @@ order. Within a root the windows are decided in descending window number, nwin -
 window 0 last (window 0 needs the last bins of the profile for its rejection test). This is the
 order of detections.
 
-- A detection whose preamble index has not been reported in the occasion gives a report beat,
-  with its index, timing advance T, power M and search number s. An index is reported once per
-  occasion at most.
+- A detection whose preamble index has not been reported in the occasion, and which is not
+  masked (below), gives a report beat, with its index, timing advance T, power M and search
+  number s. An index is reported once per occasion at most.
 - The cancel list of a search holds the two detections with the largest M among those whose
   index has not been cancelled in the occasion, whether reported before or not. Of equal powers
   the earlier detection ranks first.
@@ -226,6 +226,39 @@ order of detections.
 After search s, if ``s < pass limit`` and the cancel list is not empty, the listed users are
 cancelled (their indices are marked cancelled) and search s + 1 follows. Otherwise the occasion
 ends, and the closing beat reports the number of cancel passes run, which equals s.
+
+Lobes of cancelled users
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each cancelled user leaves a mask at its root u and peak bin d_c for the rest of the occasion.
+A detection of root u at bin d is masked when ``(d - d_c + 2) mod 256 <= 4``, that is, when it
+lies within two bins of the cancelled user's peak. A masked detection is not reported, but it
+joins the cancel list like any other detection, and a listed masked user leaves a mask of its
+own. The masks of an occasion are those of the users cancelled before the current search, so
+search 0 has none. In the cancelled user's own window a mask changes nothing, because that index
+has been reported and cancelled already.
+
+The mask is needed because the canceller's reference sits on the integer bin d_c. A user off the
+bin grid leaves part of its power in the residual, up to a fifth of it half a bin off the grid,
+in two lobes at one and two bins either side of d_c (model test of the canceller's residual).
+Where d_c lies within one and a half bins (0.8 samples) of a window edge, the nearer lobe falls
+into the neighbouring window. In search 0 the rejection rule hid that bin behind the user's own
+peak, but once the peak is cancelled the lobe is the neighbouring window's maximum, well above
+the threshold, and without the mask a second preamble is reported. In the model, one user of
+root 25 at Ncs 13 does so at 38 of its 1,040 placements (4%, delays 12.25 to 12.875 samples),
+and at Ncs 2 at about a quarter of them. The mask reaches as far as the rejection rule. A reach
+of one bin left a false preamble two bins from a masked lobe when two users of different roots
+overlapped. A masked detection is still cancelled, because its pass removes the lobe and lowers
+the mean, so that a weak user behind the lobe is still found in a later search.
+
+The cost falls on a genuine second user of the same root whose peak bin lies within two bins of
+a cancelled user's: it is cancelled but never reported. In the model, with a first user of
+amplitude 0.2 at Ncs 13 and a second user at 0.3 to 0.6 of that amplitude in the neighbouring
+window, the second user is reported at every placement from a separation of 1.4 samples
+(amplitude ratio 0.6) or 2.0 samples (ratio 0.3) on, and at none below 1.0 sample (model test of
+the mask's cost). We accept that cost. Two users of one root within one and a half samples lie
+inside each other's main lobe (1.84 bins a side), search 0 already rejects the weaker one when
+it is within two bins, and a false preamble makes the SoC answer a device that did not transmit.
 
 Canceller
 ~~~~~~~~~

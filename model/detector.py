@@ -11,6 +11,7 @@ LEGAL_NCS = (0, 2, 4, 6, 8, 10, 12, 13, 15, 17, 19, 23, 27, 34, 46, 69)
 INDEX_LIMIT = 63
 GAIN_RECIPROCAL = 7544     # round(2**20 / 139)
 BIN_OFFSET = 70            # half a bin in 1/256 sample, rounded up
+MASK_REACH = 2             # bins on either side of a cancelled user's peak
 
 
 # CONFIGURATION
@@ -111,6 +112,7 @@ class Detection:
     slot: int
     root: int
     bin: int
+    masked: bool = False
 
 
 def profile(residual, root):
@@ -129,8 +131,11 @@ def profile_mean(pdp):
     return total >> 8
 
 
-def pick(pdp, config, slot, search, stats=None):
-    """Detections of one root's profile, in decision order."""
+def pick(pdp, config, slot, search, stats=None, cancelled=()):
+    """Detections of one root's profile, in decision order.
+
+    cancelled holds the (root, bin) of every user cancelled earlier in the occasion.
+    """
     ncs = config.ncs
     nwin = window_count(ncs)
     mapping = window_map(ncs)
@@ -148,20 +153,26 @@ def pick(pdp, config, slot, search, stats=None):
                 if stats is not None:
                     stats["rejected"] += 1
                 continue
+        root = config.roots[slot]
+        masked = any(r == root and (d - b + MASK_REACH) % POINTS <= 2 * MASK_REACH
+                     for r, b in cancelled)
         if peak > threshold and peak > config.floor:
+            if masked and stats is not None:
+                stats["masked"] += 1
             detections.append(Detection(index=index, search=search, advance=mapping[d][1],
-                                        power=peak, slot=slot, root=config.roots[slot], bin=d))
+                                        power=peak, slot=slot, root=root, bin=d,
+                                        masked=masked))
     return detections
 
 
-def search(residual, config, number, stats=None):
+def search(residual, config, number, stats=None, cancelled=()):
     detections = []
     for slot, root in enumerate(config.active_roots):
         pdp = profile(residual, root)
         if stats is not None:
             stats["pdp_saturated"] += sum(1 for value in pdp if value == SUM_LIMIT)
             stats["sum_saturated"] += sum(pdp) >= SUM_LIMIT
-        detections += pick(pdp, config, slot, number, stats)
+        detections += pick(pdp, config, slot, number, stats, cancelled)
     return detections
 
 
@@ -218,23 +229,26 @@ class Outcome:
 
 
 def process(residual, config):
-    stats = {"rejected": 0, "pdp_saturated": 0, "sum_saturated": 0, "subtraction_saturated": 0}
+    stats = {"rejected": 0, "masked": 0, "pdp_saturated": 0, "sum_saturated": 0,
+             "subtraction_saturated": 0}
     reported = set()
     cancelled = set()
+    masks = []
     found = []
     reports = []
     number = 0
     while True:
-        detections = search(residual, config, number, stats)
+        detections = search(residual, config, number, stats, masks)
         found.append(detections)
         for detection in detections:
-            if detection.index not in reported:
+            if detection.index not in reported and not detection.masked:
                 reported.add(detection.index)
                 reports.append(detection)
         listed = cancel_list(detections, cancelled)
         if number >= config.pass_limit or not listed:
             break
         cancelled.update(user.index for user in listed)
+        masks += [(user.root, user.bin) for user in listed]
         residual = cancel(residual, listed, stats)
         number += 1
     return Outcome(detections=found, reports=reports, passes=number, searches=number + 1,

@@ -58,6 +58,7 @@ class Writer:
         self.config = config
         self.reported = set()
         self.cancelled = set()
+        self.masks = []
         self.count = 0
         roots = " ".join(f"{root:x}" for root in config.roots)
         self.lines.append(f"C {config.ncs:x} {config.scale:x} {config.floor:x} {roots} {sink:x}")
@@ -71,12 +72,12 @@ class Writer:
             self.lines.append(f"R {slot:x} {mean:x}")
             for w in range(128):
                 self.lines.append(f"W {pdp[2 * w + 1] << 32 | pdp[2 * w]:016x}")
-            detections += pick(pdp, self.config, slot, number)
+            detections += pick(pdp, self.config, slot, number, cancelled=self.masks)
         self.expect(number, detections, mark)
 
     def expect(self, number, detections, mark):
         for detection in detections:
-            if detection.index not in self.reported:
+            if detection.index not in self.reported and not detection.masked:
                 self.reported.add(detection.index)
                 self.count += 1
                 self.lines.append(f"B {report_beat(detection):016x}")
@@ -89,6 +90,7 @@ class Writer:
         self.lines.append(f"K {self.count:x}")
         if mark and listed:
             self.cancelled.update(user.index for user in listed)
+            self.masks += [(user.root, user.bin) for user in listed]
             self.lines.append("M")
 
     def write(self, path):
@@ -244,6 +246,66 @@ def scenes(writer, rng):
             writer.search(0, [random_profile(rng, ncs, 40, level=100) for _ in range(2)])
 
 
+def peaks(rng, placed, level=300):
+    """A quiet profile with single-bin peaks, {bin: power}."""
+    pdp = noise(rng, level)
+    for bin, power in placed.items():
+        pdp[bin % 256] = power
+    return pdp
+
+
+def mask_scenes(writer, rng):
+    roots = (17, 58, 83, 129)
+    quiet = [noise(rng, 300) for _ in range(4)]
+
+    # Offsets of -3 to 3 from a cancelled user at a window edge, into the next window and
+    # across the end of the profile. Offset 0 is seen only in another slot of the same root.
+    for last, first in ((183, 184), (255, 0)):
+        for offset in (-3, -2, -1, 0, 1, 2, 3):
+            edge = last if offset >= 0 else first
+            writer.occasion(Config(root_count=2, roots=(17, 17, 58, 83), ncs=13, scale=0x0100,
+                                   floor=100000))
+            writer.search(0, [peaks(rng, {edge: 2000000}), quiet[1]])
+            if offset:
+                profiles = [peaks(rng, {edge + offset: 1500000}), quiet[1]]
+            else:
+                profiles = [quiet[0], peaks(rng, {edge: 1500000})]
+            writer.search(1, profiles)
+
+    # another root at the same bin, beside a masked lobe of the same root
+    writer.occasion(Config(root_count=3, roots=roots, ncs=13, scale=0x0100, floor=100000))
+    writer.search(0, [peaks(rng, {183: 3000000, 231: 2500000}), quiet[1], quiet[2]])
+    writer.search(1, [peaks(rng, {185: 900000, 233: 800000}), peaks(rng, {183: 700000}),
+                      peaks(rng, {231: 600000, 185: 500000})], mark=False)
+
+    # a listed masked lobe masks a user two bins on, in a third window
+    writer.occasion(Config(root_count=1, roots=roots, ncs=2, scale=0x0100, floor=100000))
+    writer.search(0, [peaks(rng, {248: 3000000})])
+    writer.search(1, [peaks(rng, {250: 900000})])
+    writer.search(2, [peaks(rng, {252: 300000, 241: 200000})])
+    writer.search(3, [peaks(rng, {239: 150000, 0: 140000})], mark=False)
+
+    # six masks kept over three passes, then a new occasion without them
+    writer.occasion(Config(root_count=4, roots=roots, ncs=13, scale=0x0100, floor=100000))
+    writer.search(0, [peaks(rng, {183: 4000000}), peaks(rng, {231: 3900000}), quiet[2], quiet[3]])
+    writer.search(1, [quiet[0], quiet[1], peaks(rng, {135: 3800000}), peaks(rng, {87: 3700000})])
+    writer.search(2, [peaks(rng, {135: 3600000}), peaks(rng, {183: 3500000}), quiet[2], quiet[3]])
+    last = [peaks(rng, {185: 900000, 137: 850000}), peaks(rng, {232: 800000, 185: 750000}),
+            peaks(rng, {137: 700000, 110: 650000}), peaks(rng, {89: 600000})]
+    writer.search(3, last, mark=False)
+    writer.occasion(Config(root_count=4, roots=roots, ncs=13, scale=0x0100, floor=100000))
+    writer.search(0, [peaks(rng, {50: 4000000}), quiet[1], quiet[2], quiet[3]])
+    writer.search(1, last, mark=False)
+
+    # Ncs 0, where only another slot of the same root can show a mask
+    writer.occasion(Config(root_count=4, roots=(17, 17, 58, 58), ncs=0, scale=0x0100,
+                           floor=100000))
+    writer.search(0, [peaks(rng, {255: 3000000}), quiet[1], peaks(rng, {100: 2500000}),
+                      quiet[3]])
+    writer.search(1, [quiet[0], peaks(rng, {1: 900000}), quiet[2], peaks(rng, {103: 800000})])
+    writer.search(2, [quiet[0], peaks(rng, {4: 700000}), quiet[2], quiet[3]], mark=False)
+
+
 # COMBINER
 # Antenna powers of whole searches. The commands are those of the peak picker's testbench,
 # except that each root is given as the powers of its eight antennas.
@@ -275,7 +337,7 @@ class CombinerWriter(Writer):
             self.lines.append(f"R {slot:x} {profile_mean(pdp):x}")
             for powers in antennas:
                 self.lines += [f"P {value:x}" for value in powers]
-            detections += pick(pdp, self.config, slot, number)
+            detections += pick(pdp, self.config, slot, number, cancelled=self.masks)
         self.expect(number, detections, mark)
 
 
@@ -312,6 +374,7 @@ def main(folder):
     folder = pathlib.Path(folder)
     writer = Writer()
     scenes(writer, random.Random(139))
+    mask_scenes(writer, random.Random(140))
     writer.write(folder / "peak.txt")
     writer = CombinerWriter()
     combiner_scenes(writer, random.Random(256))

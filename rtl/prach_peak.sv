@@ -514,15 +514,17 @@ module prach_peak (
   end
 
   // DETECTION
+  // A masked detection is listed but not reported, so that its pass still removes the lobe.
   logic [63:0] reported;
   logic        cancelled;
+  logic        masked;
   logic        detected;
   logic        fresh;
   logic        listed;
 
   assign detected = decision_valid & !decision_rejected & (decision_value > threshold)
                   & (decision_value > power_floor);
-  assign fresh = detected & !reported[decision_index];
+  assign fresh = detected & !reported[decision_index] & !masked;
   assign listed = detected & !cancelled;
 
   // REPORTS
@@ -609,6 +611,8 @@ module prach_peak (
   logic [1:0] mark_count;
   logic [5:0] cancelled_valid;
   logic [5:0] cancelled_index [6];
+  logic [7:0] cancelled_root [6];
+  logic [7:0] cancelled_bin [6];
 
   always_ff @(posedge gated_clk) begin
     if (occasion_start) begin
@@ -619,8 +623,11 @@ module prach_peak (
       for (int pass = 0; pass < 3; pass++) begin
         if (mark_count == 2'(pass)) begin
           cancelled_valid[2 * pass +: 2] <= list_valid;
-          cancelled_index[2 * pass] <= list_index[0];
-          cancelled_index[2 * pass + 1] <= list_index[1];
+          for (int user = 0; user < 2; user++) begin
+            cancelled_index[2 * pass + user] <= list_index[user];
+            cancelled_root[2 * pass + user] <= list_root[user];
+            cancelled_bin[2 * pass + user] <= list_delay[user];
+          end
         end
       end
     end
@@ -630,6 +637,19 @@ module prach_peak (
     cancelled = 1'b0;
     for (int entry = 0; entry < 6; entry++) begin
       cancelled = cancelled | (cancelled_valid[entry] & (cancelled_index[entry] == decision_index));
+    end
+  end
+
+  // MASK
+  // A cancelled user of this root masks bins up to two on either side of its peak.
+  logic [7:0] mask_offset [6];
+
+  always_comb begin
+    masked = 1'b0;
+    for (int entry = 0; entry < 6; entry++) begin
+      mask_offset[entry] = decision_bin - cancelled_bin[entry] + 8'd2;
+      masked = masked | (cancelled_valid[entry] & (cancelled_root[entry] == root_index)
+                         & (mask_offset[entry] <= 8'd4));
     end
   end
 
