@@ -289,33 +289,73 @@ peak picker reads root r's profile while antenna 0 of root r + 1 is written, and
 root after the lane has drained. It reads word 127 first, so that window 0 has its lower
 neighbours, and then words 0 to 127. The read leads the write, since the picker takes one word a
 cycle and the combiner writes one word every two cycles. The picker can start only once root r
-is complete, so the lane waits about five cycles at each root boundary.
+is complete, so the lane waits five cycles at each root boundary.
 
 After a search with a non-empty cancel list and passes left, the canceller estimates and
 subtracts on SRAM 0, then SRAMs 1 to 3. The next search starts as soon as SRAM 0 is done, and
 the lane reads SRAM p only once the canceller has released it.
 
+Schedule
+~~~~~~~~
+
+Cycles count clock edges, as T and C do in the swap rule. A search starts on the edge of its
+first lane read, and search 0 starts on edge T + 2. A search ends on the first edge at which
+every root's profile is complete, the combiner is idle, the peak picker has finished the last
+root and its last report beat has entered the report FIFO. With a ready report sink the steps
+take:
+
+=============================================================  ===============
+interval                                                       cycles
+=============================================================  ===============
+search start to the profile of root slot r complete            2,330 + 2,053 r
+last profile complete to the end of the search                 137 + d
+end of a search to the start of the next, after a cancel pass  434
+end of the last search to the transfer of the closing beat     1
+=============================================================  ===============
+
+The first profile takes 2,048 lane inputs and 282 cycles of lane and combiner latency, and each
+further root adds 2,048 inputs and the wait of five cycles at the root boundary. The peak picker
+decides window 0 of the last root last. Where that window gives a new report in the search, its
+report beat enters the FIFO one edge later and d is 1. Where its preamble index,
+(root count - 1) * nwin, is above 63, the window has no decision and d is -1. Otherwise d is 0.
+
+After a cancel pass the canceller completes SRAM p 433 + 427 p cycles after the end of the
+search, and the next search starts on the edge after SRAM 0 is complete. The lane first needs
+SRAM p 512 p cycles after SRAM 0, so only SRAM 0 holds it back. The closing beat enters the
+report FIFO on the edge that ends the last search.
+
+For an occasion of n roots and p cancel passes, with d_s the term of search s, the processing
+time is therefore::
+
+    C - T - 2 = (p + 1) * (2053 * n + 414) + 434 * p + 1 + d_0 + ... + d_p
+
+The time is exact when the report sink is ready on every edge after the occasion's last beat.
+Otherwise it is a lower bound, because back-pressure only stalls the peak picker at a full
+report FIFO and holds the closing beat.
+
 Throughput
 ~~~~~~~~~~
 
-With the one lane, an occasion of eight antennas, four roots and three cancel passes is budgeted
-as follows:
+With the one lane, an occasion of eight antennas, four roots and three cancel passes takes the
+following, where no search ends late (d = 0):
 
-====================================================  ========
+====================================================  ======
 step                                                  cycles
-====================================================  ========
-one search, 4 roots x 8 antennas x 256                8,192
-lane and combiner drain at the end of a search        about 280
-peak pick of the last root                            about 135
-canceller on SRAM 0 before the next search            about 430
-three searches with cancellation (3 x 9,040)          about 27,110
-final search without cancellation                     about 8,610
-occasion, from processing start to the closing beat   about 35,730
-====================================================  ========
+====================================================  ======
+lane input of one search, 4 roots x 8 antennas x 256  8,192
+waits at the three root boundaries                    15
+lane and combiner latency of the last root            282
+peak pick of the last root                            137
+one search                                            8,626
+canceller on SRAM 0 before the next search            434
+three searches with cancellation (3 x 9,060)          27,180
+final search and the transfer of the closing beat     8,627
+occasion, from processing start to the closing beat   35,807
+====================================================  ======
 
-The specification's bound is 36,000 cycles, so the pass overhead beyond the 8,192 streaming
-cycles must stay under about 900 cycles. The report latency bound is 40,000 cycles, which the
-swap rule keeps at the processing time plus two cycles, whatever the source's rate.
+The required bound is 36,000 cycles. Each search ends at most one cycle later than above, so the
+occasion takes at most 35,811 cycles. The report latency bound is 40,000 cycles, which the swap
+rule keeps at the processing time plus two cycles, whatever the source's rate.
 
 Size
 ----
