@@ -56,7 +56,7 @@ module prach_tb;
 
   // CASE DATA
   logic [79:0] stimulus [INPUT_DEPTH];
-  logic [79:0] expected [EXPECTED_DEPTH];
+  logic [95:0] expected [EXPECTED_DEPTH];
   string       test_name;
   int          input_count;
   int          expected_count;
@@ -90,6 +90,7 @@ module prach_tb;
   logic [15:0] next_occasion;
   int          occasions_closed;
   longint      longest_latency;
+  longint      sink_stall_edge;     // last edge with m_axis_tready low
   bit          figures_valid;
   logic [64:0] last_report;
   bit          previous_stalled;
@@ -166,6 +167,7 @@ module prach_tb;
     next_occasion         = '0;
     occasions_closed      = 0;
     longest_latency       = 0;
+    sink_stall_edge       = 0;
     figures_valid         = 1'b1;
     last_report           = '0;
     previous_stalled      = 1'b0;
@@ -280,6 +282,8 @@ module prach_tb;
     bit          input_fire;
     bit          report_fire;
     bit          checking;
+    longint      processing;
+    longint      schedule;
     logic [64:0] report;
     logic [64:0] want;
     logic [2:0]  mode;
@@ -323,6 +327,8 @@ module prach_tb;
     end
     previous_stalled = checking && !reset_low && m_axis_tvalid === 1'b1 && !m_axis_tready;
     previous_report  = report;
+    if (checking && !m_axis_tready)
+      sink_stall_edge = edge_count;
 
     // REPORT CHECKER
     if (report_fire) begin
@@ -342,6 +348,19 @@ module prach_tb;
         if (int'(report[22:16]) != detections_open)
           fail($sformatf("closing beat %0d counts %0d detections, %0d were sent", received,
                          report[22:16], detections_open));
+
+        // PROCESSING TIME
+        // Back-pressure after the last beat can only add cycles, so such an occasion is held
+        // to the schedule as a lower bound.
+        processing = edge_count - occasion_last_edge[0] - 2;
+        schedule   = longint'(expected[received][95:80]);
+        if (sink_stall_edge <= occasion_last_edge[0] && processing != schedule)
+          fail($sformatf("closing beat %0d: processing took %0d cycles, the schedule gives %0d",
+                         received, processing, schedule));
+        if (processing < schedule)
+          fail($sformatf("closing beat %0d: processing took %0d cycles, under the schedule's %0d",
+                         received, processing, schedule));
+
         if (edge_count - occasion_last_edge[0] > longest_latency)
           longest_latency = edge_count - occasion_last_edge[0];
         void'(occasion_last_edge.pop_front());
