@@ -117,12 +117,17 @@ $(eval $(call stage_reports,5_2_drt,extracted))
 $(eval $(call layout_stage,5_3_trim,5_2_drt.odb,flow/macro_clocks.tcl))
 $(eval $(call stage_reports,5_3_trim,extracted))
 
+# Endpoints near the clock on the extracted wires take low-threshold cells of the same
+# footprint, which leaves every place and wire as routed.
+$(eval $(call layout_stage,5_4_setup,5_3_trim.odb,))
+
 route: $(BUILD)/5_1_grt.odb $(BUILD)/reports/5_1_grt_func.txt $(BUILD)/reports/5_1_grt_shift.txt \
   $(BUILD)/5_2_drt.odb $(BUILD)/reports/5_2_drt_func.txt $(BUILD)/reports/5_2_drt_shift.txt \
-  $(BUILD)/5_3_trim.odb $(BUILD)/reports/5_3_trim_func.txt $(BUILD)/reports/5_3_trim_shift.txt
+  $(BUILD)/5_3_trim.odb $(BUILD)/reports/5_3_trim_func.txt $(BUILD)/reports/5_3_trim_shift.txt \
+  $(BUILD)/5_4_setup.odb
 
 # FILL AND FINAL LAYOUT
-$(eval $(call layout_stage,6_1_fill,5_3_trim.odb,))
+$(eval $(call layout_stage,6_1_fill,5_4_setup.odb,))
 $(eval $(call stage_reports,6_1_fill,extracted))
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_1_fill.odb

@@ -1,4 +1,4 @@
-set from_stage 5_3_trim
+set from_stage 5_4_setup
 source flow/load.tcl
 
 # FILL
