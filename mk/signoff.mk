@@ -26,6 +26,24 @@ signoff-run: $(SIGNOFF_INPUTS)
 	  status=$$?; tail -n 40 $(SIGNOFF_OUT)/$(DESIGN).txt; \
 	  test $$status -eq 0 && tail -n 1 $(SIGNOFF_OUT)/$(DESIGN).txt | grep -q "^SIGNOFF PASS"
 
+# DRC DRAWS
+# The deck checks a fifth of the die's windows in each run. Further draws with other seeds, each
+# in its own folder, run side by side (make -j), and the windows of all draws and of the whole
+# run are tallied. Every draw must pass.
+DRC_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12
+DRC_THREADS = 4
+DRC_DRAWS = $(SIGNOFF_OUT)/drc_draws
+
+.PHONY: drc-draws
+$(addprefix $(DRC_DRAWS)/seed_,$(DRC_SEEDS)): $(DRC_DRAWS)/seed_%: $(BUILD)/6_final.gds $(FINAL_DEF)
+	@mkdir -p $(DRC_DRAWS)
+	signoff run signoff/$(DESIGN).toml --only drc --seed $* -j $(DRC_THREADS) --out $@ > $@.txt 2>&1; \
+	  status=$$?; tail -n 3 $@.txt; test $$status -eq 0 && tail -n 1 $@.txt | grep -q "^SIGNOFF PARTIAL"
+
+drc-draws: $(addprefix $(DRC_DRAWS)/seed_,$(DRC_SEEDS))
+	@$(PYTHON) scripts/drc_coverage.py $(SIGNOFF_OUT)/$(DESIGN) $^ --def $(FINAL_DEF) \
+	  > $(SIGNOFF_OUT)/drc_coverage.txt; status=$$?; cat $(SIGNOFF_OUT)/drc_coverage.txt; exit $$status
+
 # POWER RUNS
 $(addprefix signoff-power-,$(POWER_RUNS)): signoff-power-%: $(SIGNOFF_INPUTS)
 	@mkdir -p $(SIGNOFF_OUT)
@@ -121,6 +139,8 @@ check-scripts-fail: check-clock-tree-fails check-equivalence-fails
 	  --lef $(SC_LEFS),^FAIL tests/cases/hold_buffers_none.v names no hold buffer)
 	$(call expect_failure,worst_paths,$(PYTHON) scripts/worst_paths.py tests/cases/worst_paths_short.rpt \
 	  --check hold --title short,^FAIL tests/cases/worst_paths_short.rpt holds 1 paths)
+	$(call expect_failure,drc_coverage,$(PYTHON) scripts/drc_coverage.py tests/cases/drc_draw_failed \
+	  --def tests/cases/utilization_square.def,^FAIL tests/cases/drc_draw_failed: drc is fail)
 	$(call expect_failure,vt_share,$(PYTHON) scripts/vt_share.py tests/cases/vt_share_high.v,^FAIL the SLVT share)
 	$(call expect_failure,utilization,$(PYTHON) scripts/utilization.py tests/cases/utilization_square.def \
 	  --synth tests/cases/utilization_synth.v --lef $(SC_LEFS) $(MACRO_LEFS),^FAIL the outline is 1.0000:1)
