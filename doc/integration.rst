@@ -326,9 +326,11 @@ view                                              contents
 ``prach.lef``                                     the abstract: signal pins on M4 and M5, VDD and VSS as
                                                   pins on their M8 and M9 straps, M1 to M7 obstructed over
                                                   the whole block
-``prach.v``                                       the final netlist, without supply connections; it still
-                                                  holds the filler and tap cells, which a timer links as
-                                                  empty cells
+``prach.v``                                       the timing netlist: the final netlist without supply
+                                                  connections, filler and tap cells, for timing and
+                                                  simulation
+``prach_layout.v``                                the layout netlist: every placed cell, filler and tap
+                                                  cells included, for LVS against the GDS
 ``prach.spef``                                    the parasitics; the kit's extraction rules have one
                                                   corner, so one file serves every corner
 ``prach_SS.lib``, ``_TT.lib``, ``_FF.lib``        functional timing models, ``scan_en`` held at 0

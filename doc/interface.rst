@@ -116,6 +116,9 @@ bits     field
 63:32    power M, the window's maximum PDP value
 =======  ===================================================================
 
+A detection within two bins of a user already cancelled in the occasion, on the same root, is
+taken for that user's residual and gives no beat (specification, Lobes of cancelled users).
+
 Each occasion ends with one closing beat, with ``tlast`` = 1, also when it detected nothing:
 
 =======  ===================================================================
