@@ -29,6 +29,44 @@ foreach inst [$block getInsts] {
 read_spef $build/5_2_drt.spef
 set aims [dict create {*}[concat {*}[lmap scene $scenes { list $scene $macro_offset }]]]
 
+# A branch that the sizing leaves outside the window is searched over every pair of buffer
+# sizes and thresholds, since the offsets at SS and FF can spread by nearly the whole window
+# and no single resize then brings both in. The pair that leaves the window least wins, and of
+# those the one that keeps the most room to both edges.
+set buffers [lsort [lmap master [concat {*}[lmap lib [[ord::get_db] getLibs] { $lib getMasters }]] {
+  set name [$master getName]
+  if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_[RL]$} $name]} continue
+  set name
+}]]
+proc window_miss {offsets window} {
+  set low [tcl::mathfunc::min {*}[dict values $offsets]]
+  set high [tcl::mathfunc::max {*}[dict values $offsets]]
+  set outside [expr {max([lindex $window 0] - $low, $high - [lindex $window 1])}]
+  list [expr {max(0.0, $outside)}] $outside
+}
+proc fit_window {cells iterms registers scenes window buffers} {
+  set best {}
+  set combinations {{}}
+  foreach cell $cells {
+    set combinations [concat {*}[lmap combination $combinations { lmap master $buffers { linsert $combination end $master } }]]
+  }
+  foreach combination $combinations {
+    foreach cell $cells master $combination {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+    }
+    set offsets [branch_offsets $iterms $registers $scenes]
+    set score [window_miss $offsets $window]
+    if {$best eq "" || [lindex $score 0] < [lindex $best 0 0]
+        || ([lindex $score 0] == [lindex $best 0 0] && [lindex $score 1] < [lindex $best 0 1])} {
+      set best [list $score $combination $offsets]
+    }
+  }
+  foreach cell $cells master [lindex $best 1] {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+  }
+  lrange $best 1 2
+}
+
 set locations [dict create]
 foreach inst [$block getInsts] {
   dict set locations $inst [$inst getLocation]
@@ -49,6 +87,9 @@ dict for {inst entry} $macros {
       $cell setDoNotTouch 0
     }
     lassign [trim_branch $branch $iterms $registers $aims] branch chain offsets
+    if {[lindex [window_miss $offsets $window] 0] > 0.0 && [llength [lindex $branch 0]] <= 2} {
+      lassign [fit_window [lindex $branch 0] $iterms $registers $scenes $window $buffers] chain offsets
+    }
     foreach cell [lindex $branch 0] {
       $cell setDoNotTouch 1
     }
