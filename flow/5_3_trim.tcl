@@ -48,7 +48,8 @@ proc fit_window {cells iterms registers scenes window buffers} {
   set best {}
   set combinations {{}}
   foreach cell $cells {
-    set combinations [concat {*}[lmap combination $combinations { lmap master $buffers { linsert $combination end $master } }]]
+    set choices $buffers
+    set combinations [concat {*}[lmap combination $combinations { lmap master $choices { linsert $combination end $master } }]]
   }
   foreach combination $combinations {
     foreach cell $cells master $combination {
@@ -67,63 +68,91 @@ proc fit_window {cells iterms registers scenes window buffers} {
   lrange $best 1 2
 }
 
-set locations [dict create]
-foreach inst [$block getInsts] {
-  dict set locations $inst [$inst getLocation]
-}
-set touched {}
-global_route -start_incremental
+# Sizing moves cells and routes some nets again, which shifts the offsets by a few ps, so the
+# branches are timed again on the new extraction and sized once more, for up to three rounds.
 set out [open $build/reports/5_3_macro_clocks.txt w]
 puts $out "offsets (ps) on the extracted wires of the route, before and after sizing"
-puts $out [format "%-28s %-40s %-40s %s" macro "routed" "sized" "branch"]
-dict for {inst entry} $macros {
-  lassign $entry iterms branch registers
-  set found [branch_offsets $iterms $registers $scenes]
-  set offsets $found
-  set chain [lmap cell [lindex $branch 0] { [$cell getMaster] getName }]
-  set outside [llength [lmap {scene offset} $found { if {$offset >= [lindex $window 0] && $offset <= [lindex $window 1]} continue; set scene }]]
-  if {$outside && [llength [lindex $branch 0]]} {
-    foreach cell [lindex $branch 0] {
-      $cell setDoNotTouch 0
+foreach round {1 2 3} {
+  set locations [dict create]
+  set widths [dict create]
+  foreach inst [$block getInsts] {
+    dict set locations $inst [$inst getLocation]
+    dict set widths $inst [[$inst getMaster] getWidth]
+  }
+  set touched {}
+  set sized 0
+  global_route -start_incremental
+  puts $out "round $round"
+  puts $out [format "%-28s %-40s %-40s %s" macro "routed" "sized" "branch"]
+  dict for {inst entry} $macros {
+    lassign $entry iterms branch registers
+    set found [branch_offsets $iterms $registers $scenes]
+    set offsets $found
+    set chain [lmap cell [lindex $branch 0] { [$cell getMaster] getName }]
+    if {[lindex [window_miss $found $window] 0] > 0.0 && [llength [lindex $branch 0]]} {
+      incr sized
+      foreach cell [lindex $branch 0] {
+        $cell setDoNotTouch 0
+      }
+      lassign [trim_branch $branch $iterms $registers $aims] branch chain offsets
+      if {[lindex [window_miss $offsets $window] 0] > 0.0 && [llength [lindex $branch 0]] <= 2} {
+        lassign [fit_window [lindex $branch 0] $iterms $registers $scenes $window $buffers] chain offsets
+      }
+      foreach cell [lindex $branch 0] {
+        $cell setDoNotTouch 1
+      }
+      foreach net [lindex $branch 1] {
+        $net setDoNotTouch 1
+      }
+      dict set macros $inst [list $iterms $branch $registers]
     }
-    lassign [trim_branch $branch $iterms $registers $aims] branch chain offsets
-    if {[lindex [window_miss $offsets $window] 0] > 0.0 && [llength [lindex $branch 0]] <= 2} {
-      lassign [fit_window [lindex $branch 0] $iterms $registers $scenes $window $buffers] chain offsets
-    }
-    foreach cell [lindex $branch 0] {
-      $cell setDoNotTouch 1
-    }
-    foreach net [lindex $branch 1] {
-      $net setDoNotTouch 1
+    puts $out [format "%-28s %-40s %-40s %s" [$inst getName] \
+      [join [lmap {scene offset} $found { format "%s %.1f" $scene $offset }] ", "] \
+      [join [lmap {scene offset} $offsets { format "%s %.1f" $scene $offset }] ", "] \
+      [join [lmap cell $chain { regsub {_ASAP7_75t_} $cell . }] " "]]
+  }
+  if {$sized == 0} {
+    global_route -end_incremental
+    break
+  }
+
+  # LEGAL PLACEMENT AND ROUTE
+  # Only cells that changed width may move, so that no tree net is routed again for a
+  # neighbour. Nets on the cells that legalizing moved lose their wires and are routed again. A
+  # cell that was only sized keeps its wires, which the router joins to the new pins, because a
+  # long branch routed anew can take other layers and lose the offset that the sizing found.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $widths $inst] && [[$inst getMaster] getWidth] == [dict get $widths $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
     }
   }
-  puts $out [format "%-28s %-40s %-40s %s" [$inst getName] \
-    [join [lmap {scene offset} $found { format "%s %.1f" $scene $offset }] ", "] \
-    [join [lmap {scene offset} $offsets { format "%s %.1f" $scene $offset }] ", "] \
-    [join [lmap cell $chain { regsub {_ASAP7_75t_} $cell . }] " "]]
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $locations $inst] || [$inst getLocation] ne [dict get $locations $inst]} { lappend touched $inst }
+  }
+  set rerouted 0
+  foreach inst [lsort -unique $touched] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "trim round $round: $sized branches sized, [llength [lsort -unique $touched]] cells moved, $rerouted nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/5_3_drc.rpt -verbose 1
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $build/5_3_trim_round.spef
+  read_spef $build/5_3_trim_round.spef
 }
 close $out
-
-# LEGAL PLACEMENT AND ROUTE
-# Nets on the cells that legalizing moved lose their wires and are routed again. A cell that
-# was only sized keeps its wires, which the router joins to the new pins, because a long
-# branch routed anew can take other layers and lose the offset that the sizing found.
-detailed_placement
-foreach inst [$block getInsts] {
-  if {![dict exists $locations $inst] || [$inst getLocation] ne [dict get $locations $inst]} { lappend touched $inst }
-}
-set rerouted 0
-foreach inst [lsort -unique $touched] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "trim: [llength [lsort -unique $touched]] cells moved, $rerouted nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $build/reports/5_3_drc.rpt -verbose 1
 
 save_stage 5_3_trim
 
