@@ -3,8 +3,8 @@ import pathlib
 import numpy as np
 
 from model import scenario
-from model.detector import (SAMPLE_BEATS, Config, Detector, process, profile, profile_mean,
-                            report_beat, window_bins, window_count)
+from model.detector import (SAMPLE_BEATS, Config, Detector, cancel_list, process, profile,
+                            profile_mean, report_beat, window_bins, window_count)
 from model.packets import (END_LINE, SINK_KEEP, SINK_NEVER, SINK_RANDOM, SINK_READY, Control,
                            config_packet, config_words, input_line, output_line, packet,
                            sample_packet, sample_words)
@@ -512,6 +512,7 @@ def cancel():
 
     edge_occasions(case)
     edge_cost_occasions(case)
+    mask_entry_occasions(case)
     notes = release_notes(case)
     assert len(notes) >= 15
     case.notes += ["Release 1.0 got the occasions below wrong. Each extra report it gave is a "
@@ -753,6 +754,109 @@ def edge_cost_occasions(case):
         occasion = case.samples(users_scene(users, 13, seed=256 + bin))
         reports = [(r.index, r.bin) for r in occasion.outcome.reports]
         assert reports == ([(1, 255)] if bin == 1 else [(1, 255), (0, 2)])
+
+
+def leaning(root, ncs, bin, side, amplitude, rng, lean=0.0):
+    """A user on the last (side 1) or first (side -1) bin of its window, lean bins outward."""
+    if side > 0:
+        return scenario.at_bin(root, ncs, bin, amplitude, rng, offset=lean)
+    # at_bin puts a user on a first bin at its window's start, up to half a bin off the bin,
+    # so this side is placed from the last bin of the window below.
+    return scenario.at_bin(root, ncs, bin - 1, amplitude, rng, offset=1 - lean)
+
+
+def beside(root, ncs, bin, side, distance, amplitude, rng):
+    """An edge user, and a weaker one `distance` bins beyond the edge that its spill hides."""
+    lean = 0.3 if distance > 2 else 0.0
+    return [leaning(root, ncs, bin, side, amplitude, rng, lean),
+            leaning(root, ncs, bin, side, 0.065, rng, distance)]
+
+
+def listed_bins(outcome):
+    cancelled = set()
+    passes = []
+    for detections in outcome.detections[:outcome.passes]:
+        listed = cancel_list(detections, cancelled)
+        cancelled.update(user.index for user in listed)
+        passes.append([user.bin for user in listed])
+    return passes
+
+
+def mask_entry_occasions(case):
+    base = len(case.detector.occasions)
+    case.notes += [
+        f"Occasions {base} to {base + 4} test the six entries of the list of cancelled users. "
+        "Entries 2p and 2p+1 hold the first and second user listed in pass p, and in "
+        f"occasions {base} to {base + 3} the mask of every entry decides a report.",
+        f"Occasions {base} to {base + 2}: root 121, Ncs 13, 13 and 10, pass limits 1, 2 and 3. "
+        "Two users lie 0.4 bin beyond an edge of their windows and are listed first and "
+        "second in the last pass, and their lobes in the next windows are masked in the last "
+        "search. Stronger users fill the earlier passes.",
+        f"Occasion {base + 1} also holds a user two bins below a user of pass 0, which is "
+        f"masked. Occasion {base + 2} holds a user three bins below a user of pass 0, which is "
+        "reported in search 2, and one two bins below a user of pass 1, which is masked.",
+        f"Occasions {base + 3} and {base + 4}: root 134, Ncs 10, pass limit 3. Six users on the "
+        "last bins of their windows are cancelled two to a pass, and each hides a weaker user "
+        f"beyond the edge until it is cancelled. In occasion {base + 3} the weaker users lie "
+        f"two bins away and are masked. In occasion {base + 4} they lie three bins away and "
+        "are reported in search 2 or 3. The users are listed in the order of windows 8, 2, "
+        f"6, 10, 12 and 4 in occasion {base + 3}, and 2, 4, 6, 8, 10 and 12 in occasion "
+        f"{base + 4}.",
+        f"Occasion {base + 4} starts with the roots and bins that occasion {base + 3} left in "
+        "the list, so an entry that stayed valid would mask a report of search 0. A further "
+        "user in window 8, with the second user of pass 1, is found in search 2 and is "
+        "stronger than both users of pass 2, but it is not listed because its index is "
+        "cancelled.",
+        "Every entry masks users of root 121 and of root 134, which between them set and "
+        "clear every bit of the stored root."]
+    rng = np.random.RandomState(97)
+
+    # lobes of the last pass, after earlier users given as (bin, side, distance), side 0 alone
+    plan = (
+        (13, (64, -1), (183, 1), (), [(8, 64, 0), (4, 183, 0)], [(9, 63), (3, 184)]),
+        (13, (111, 1), (232, -1), ((12, 0, 0), (160, -1, 2)),
+         [(7, 111, 0), (4, 160, 0), (1, 232, 0), (0, 12, 0)], [(6, 112), (5, 158), (2, 231)]),
+        (10, (201, -1), (53, -1), ((90, -1, 3), (170, 0, 0), (238, -1, 2), (118, 0, 0)),
+         [(11, 53, 0), (9, 90, 0), (8, 118, 0), (5, 170, 0), (3, 201, 0), (1, 238, 0),
+          (10, 87, 2)], [(12, 52), (4, 200), (2, 236)]))
+    for number, (ncs, first, second, earlier, reports, masked) in enumerate(plan):
+        case.config(root_count=1, roots=(121,), ncs=ncs, pass_limit=number + 1)
+        users = []
+        for (bin, side, distance), amplitude in zip(earlier, (0.23, 0.21, 0.19, 0.17)):
+            if side:
+                users += beside(121, ncs, bin, side, distance, amplitude, rng)
+            else:
+                users.append(scenario.at_bin(121, ncs, bin, amplitude, rng))
+        users += [leaning(121, ncs, *first, 0.16, rng, 0.4),
+                  leaning(121, ncs, *second, 0.145, rng, 0.4)]
+        outcome = case.samples(users_scene(users, ncs, seed=4000 + number)).outcome
+        assert listed_bins(outcome)[:-1] == [[bin for bin, _, _ in earlier[2 * p:2 * p + 2]]
+                                              for p in range(number)]
+        assert listed_bins(outcome)[-1] == [first[0], second[0]]
+        assert [(r.index, r.bin, r.search) for r in outcome.reports] == reports
+        assert [(d.index, d.bin) for d in outcome.detections[-1] if d.masked] == masked
+
+    # six users beside six cancelled ones, by window in the order they are listed
+    windows = window_bins(10)
+    found = [(12, 52, 0), (10, 89, 0), (8, 126, 0), (6, 163, 0), (4, 200, 0), (2, 237, 0)]
+    plan = ((2, (8, 2, 6, 10, 12, 4), found,
+             [(11, 54), (9, 91), (7, 128), (5, 165), (3, 202), (1, 239)]),
+            (3, (2, 4, 6, 8, 10, 12), found + [(3, 203, 2), (1, 240, 2), (11, 55, 3), (9, 92, 3),
+                                               (7, 129, 3), (5, 166, 3)], []))
+    case.config(root_count=1, roots=(134,), ncs=10, pass_limit=3)
+    for number, (distance, order, reports, masked) in enumerate(plan):
+        edges = [windows[window][-1] for window in order]
+        users = []
+        for bin, amplitude in zip(edges, (0.18, 0.165, 0.15, 0.135, 0.12, 0.11)):
+            users += beside(134, 10, bin, 1, distance, amplitude, rng)
+        if distance == 3:
+            # This user outshines both users of pass 2, so it is listed there if entry 3
+            # loses the index of its window.
+            users.append(scenario.at_bin(134, 10, edges[3] - 9, 0.115, rng))
+        outcome = case.samples(users_scene(users, 10, seed=4003 + number)).outcome
+        assert listed_bins(outcome) == [edges[0:2], edges[2:4], edges[4:6]]
+        assert [(r.index, r.bin, r.search) for r in outcome.reports] == reports
+        assert [(d.index, d.bin) for d in outcome.detections[-1] if d.masked] == masked
 
 
 RUNS = (workload, halfload, idle, config, malformed, backpressure, ncs, cancel, saturation,
