@@ -403,6 +403,11 @@ and 10% on a unit.
 A second lane would add about 25,800 cells and bring the block to about 96,000. One lane meets
 the throughput bound, so ``LANES`` is 1. Nothing is padded or cut to move the count.
 
+Release 1.1 adds the masks of cancelled users to the peak picker: 96 register bits for the roots
+and bins of six entries, six offset compares and six root compares. Synthesis gives 374 more
+cells in the peak picker (5,489), and 70,255 in all. The derivation below is that of the RTL
+freeze and was not redone.
+
 Rules of thumb
 ~~~~~~~~~~~~~~
 

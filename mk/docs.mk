@@ -2,9 +2,15 @@
 # The README carries a small copy of the latest layout picture, reduced to a few colours.
 README_PICTURE_SOURCE ?= $(BUILD)/$(DESIGN)_routed.png
 
-.PHONY: doc-picture
+.PHONY: doc-picture doc-picture-compare
 doc-picture: $(README_PICTURE_SOURCE)
 	convert $< -resize 800x -colors 48 PNG8:doc/$(DESIGN)_layout.png
+
+# Release 1.0's picture, as its release notes committed it, beside the current one.
+RELEASE_1_0_PICTURE = 5fe3145
+doc-picture-compare: doc/$(DESIGN)_layout.png
+	git show $(RELEASE_1_0_PICTURE):doc/$(DESIGN)_layout.png > $(BUILD)/$(DESIGN)_layout_1_0.png
+	convert $(BUILD)/$(DESIGN)_layout_1_0.png $< +append -colors 64 PNG8:runs/09_layout_1_0_and_1_1.png
 
 # INTEGRATION TABLES
 # The tables of the integration notes come from the abstract, the final DEF and netlist, the

@@ -144,3 +144,35 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 0
      - 0 judged deck markers (69 windows), LVS clean; drop 1.23% VDD, 1.54% VSS
      - 12,943 placed, 5,899 macros
+   * - `09_window_edge <09_window_edge.rst>`_ (70,246 cells), run 12 (rebuild of the window-edge RTL), SIGNOFF PASS, setup below release 1.0
+     - fill, final DEF and GDS
+     - +42.4
+     - 0
+     - +10.1
+     - 0
+     - 0 judged deck markers (69 windows), LVS clean; drop 1.49% on the worse rail
+     - 12,997 placed, 5,899 macros
+   * - `09_window_edge <09_window_edge.rst>`_ (70,246 cells), run 13 (threshold swap on the routed design), SIGNOFF PASS, SRAM clock check failed
+     - fill, final DEF and GDS
+     - +47.0
+     - 0
+     - +10.1
+     - 0
+     - 0 judged deck markers (69 windows), LVS clean; drop 1.16% VDD, 1.49% VSS
+     - 12,997 placed, 5,899 macros
+   * - `09_window_edge <09_window_edge.rst>`_ (70,246 cells), run 14 (pair search of the SRAM branch), SIGNOFF PASS, SRAM clock check failed
+     - fill, final DEF and GDS
+     - +46.2
+     - 0
+     - +10.1
+     - 0
+     - 0 judged deck markers (69 windows), LVS clean
+     - 12,997 placed, 5,899 macros
+   * - `09_window_edge <09_window_edge.rst>`_ (70,246 cells), run 15 (branch trim in rounds), SIGNOFF PASS, clock check passed
+     - fill, final DEF and GDS
+     - +46.6
+     - 0
+     - +10.1
+     - 0
+     - 0 judged deck markers (69 windows), LVS clean; drop 1.16% VDD, 1.49% VSS
+     - 12,997 placed, 5,899 macros
