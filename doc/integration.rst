@@ -8,9 +8,9 @@ specification, and its function in the specification. The SoC works from the han
 alone (GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode), so everything below is
 taken from them or from the reports of the run that made them.
 
-The figures are from release 1.0: run 10, the whole sign-off run from an empty build folder in a
-clean checkout of commit e2c660d, and run 11, the release run on the same layout (run record
-"Closure on the frozen outline"). The tables are written by ``scripts/integration_tables.py``
+The figures are from release 1.1: run 16, the whole sign-off run from an empty build folder in a
+clean checkout of commit 05f0a27, and run 17, the release run on the same layout (run record
+"Release 1.1"). The tables are written by ``scripts/integration_tables.py``
 from that layout's abstract, final DEF, final netlist, routed clock-tree check, power runs and
 hand-off views (``make integration-tables``), and each names its run, as every figure in the text
 does.
@@ -121,19 +121,20 @@ The SoC connects to the M9 straps, and there are two ways to do it:
   net. This suits any orientation.
 
 The static drop is held to 2% per rail for the block and its feed together, because the drops of
-the two levels add. Sign-off run 10 gives the block 1.23% on VDD (8.58 mV) and 1.54% on VSS
-(10.8 mV) at the typical corner (0.7 V) with the full-load power, taking every M9 strap as an
-ideal supply along its whole length. The worst point is the profile register file's clock gate
-near (143.1, 88.8) um. That leaves the SoC 0.77% (5.4 mV) on VDD and 0.46% (3.2 mV) on VSS from
+the two levels add. Sign-off run 16 gives the block 1.16% on VDD (8.1 mV) and 1.49% on VSS
+(10.4 mV) at the typical corner (0.7 V) with the full-load power, taking every M9 strap as an
+ideal supply along its whole length. The worst points are a bank SRAM's clock buffer near
+(76.6, 42.9) um on VDD and the profile register file's clock gate near (143.1, 89.1) um on VSS.
+That leaves the SoC 0.84% (5.9 mV) on VDD and 0.51% (3.6 mV) on VSS from
 its supply to the block's straps, and the drop along an M9 strap between the SoC's feed points
 counts against that share, since the block's figure assumed none. Each copy draws about 135 mA
-at full load (94.59 mW at 0.7 V, sign-off run 10), and four copies about 541 mA. These figures
+at full load (94.73 mW at 0.7 V, sign-off run 16), and four copies about 541 mA. These figures
 are estimates, as set out under Typical-only SRAM views.
 
 Clock
 -----
 
-The tree inside the block runs from the ``clk`` pin to 17,225 registers and 10 SRAM clock pins.
+The tree inside the block runs from the ``clk`` pin to 17,321 registers and 10 SRAM clock pins.
 The SRAM clock pins are tapped ahead of the registers that launch into them on purpose, for the
 macros' input hold, so the skew over all pins is wider than that over the registers alone:
 
@@ -144,8 +145,8 @@ macros' input hold, so the skew over all pins is wider than that over the regist
 For balancing, the SoC's tree should deliver the clock to each copy's ``clk`` pin earlier than
 to the front-end and controller registers that exchange data with it, by the block's mean
 insertion delay at the corner it balances at. The port budgets are counted from the mean over
-the registers alone, which sign-off run 10 puts at 265.2 ps at SS, 193.8 ps at TT and 154.2 ps at
-FF. The 282 port registers lie within 22.0 ps of that mean at SS (sign-off run 10, port skew,
+the registers alone, which sign-off run 16 puts at 255.8 ps at SS, 188.1 ps at TT and 150.7 ps at
+FF. The 282 port registers lie within 19.9 ps of that mean at SS (sign-off run 16, port skew,
 limit 50 ps). Because the insertion delay scales with the corner, a tree balanced at one corner
 keeps a residue at the others, which the SoC's own timing must cover. The copies exchange no
 data, so the skew between their clock pins matters only through the neighbours.
@@ -258,7 +259,7 @@ each chain runs west to east through its groups.
 Each scan flop passes on its inverted output (QN), so a chain with an odd number of flops and
 inverters hands the tester the complement of the bits shifted in, as the last column shows. The
 project's scan check shifted a pattern through all 16 chains of the same netlist in simulation
-and passed (scan check of run 10).
+and passed (scan check of run 16).
 
 Power
 -----
@@ -272,8 +273,8 @@ bench run's activity on the final netlist at the typical corner:
    :end-before: .. END power
 
 The full load is the sustained workload, three occasions back to back. The half load is one
-occasion in two, and idle is configured with no occasion. In sign-off run 10 the standard cells
-fall to 52.1% of their full-load power at half load and 2.0% at idle, against targets of at most
+occasion in two, and idle is configured with no occasion. In sign-off run 16 the standard cells
+fall to 52.0% of their full-load power at half load and 2.0% at idle, against targets of at most
 60% and 15%. The macro power barely follows the load, for the reasons given below.
 
 Typical-only SRAM views
@@ -284,9 +285,9 @@ flow uses at every corner, and no layout. These figures rest on them and are est
 
 - Timing. The constraints derate the SRAMs' cell delays by 10% (0.90 early, 1.10 late) in place
   of the 5% used elsewhere. The SRAM read paths, the setup and hold at SRAM inputs, and the
-  30.8 to 38.7 ps by which the SRAM clock pins lead their launching registers (clock check of
-  run 10) rest on the typical view. The worst setup and hold paths of sign-off run 10 (+45.9 ps
-  at SS, +9.0 ps at FF) run between registers, and the SRAM paths' own margins were not listed
+  30.5 to 39.5 ps by which the SRAM clock pins lead their launching registers (clock check of
+  run 16) rest on the typical view. The worst setup and hold paths of sign-off run 16 (+46.6 ps
+  at SS, +10.1 ps at FF) run between registers, and the SRAM paths' own margins were not listed
   apart. The block's port paths begin and end at registers, since every SRAM input comes from a
   register and every SRAM output goes straight into one (specification, Memories).
 - Power. The macro column is the 34 mW that the sign-off configuration adds for the macros
@@ -309,8 +310,8 @@ What was not checked
 - Power and IR drop were found at the typical corner only, and the drop is static.
 - The clock figures are those of the block alone with the sign-off driver on ``clk``. The SoC's
   tree and the copies' placement are not in them.
-- The DRC deck ran on 69 of the die's 345 windows (sign-off runs 10 and 11), so a rule can fail
-  outside the sample.
+- The DRC deck ran on 297 of the die's 345 windows over 21 draws of release 1.1 (86.1%), all
+  clean, so a rule can fail in the 48 windows never drawn, most of them over the bank SRAMs.
 
 Views
 -----
@@ -375,10 +376,10 @@ Note two limits of the plain files:
   file's by that credit. The files keep it, so that they time the block as sign-off does.
 - Sign-off's own session chose a different reference register on the layout of run 07, so
   the plain files' port slacks lay up to 6.6 ps from sign-off's (``m_axis_tvalid`` hold at SS)
-  and mostly within 1.6 ps; this was not measured again on the released layout. The open timer
-  alone reads the same files up to 13.4 ps away from the layout tool's session on the released
-  layout (``s_axis_tuser`` hold at SS, more slack in the open timer) and within 1.7 ps on every
-  other port.
+  and mostly within 1.6 ps; this was not measured again on the released layouts. The open timer
+  alone reads the same files up to 7.6 ps away from the layout tool's session on the layout of
+  release 1.1 at SS, 5.2 ps at TT and 0.3 ps at FF (``make views`` of release run 16); on release
+  1.0's layout the largest was ``s_axis_tuser`` hold at SS, 13.4 ps.
 
 Model accuracy
 ~~~~~~~~~~~~~~

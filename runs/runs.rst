@@ -176,3 +176,19 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 0
      - 0 judged deck markers (69 windows), LVS clean; drop 1.16% VDD, 1.49% VSS
      - 12,997 placed, 5,899 macros
+   * - `10_release_1_1 <10_release_1_1.rst>`_ (70,246 cells), runs 16 (make signoff from an empty build folder) and 17 (--release), SIGNOFF PASS
+     - fill, final DEF and GDS
+     - +46.6
+     - 0
+     - +10.1
+     - 0
+     - 0 judged deck markers (69 windows; 297 of 345 over 21 draws), LVS clean; drop 1.16% VDD, 1.49% VSS
+     - 12,997 placed, 5,899 macros
+   * - `10_release_1_1 <10_release_1_1.rst>`_ (70,246 cells), run 18 (--record on the same layout), SIGNOFF PASS
+     - fill, final DEF and GDS
+     - +46.6
+     - 0
+     - +10.1
+     - 0
+     - 0 judged deck markers (69 windows), LVS clean; drop 1.16% VDD, 1.49% VSS
+     - 12,997 placed, 5,899 macros
