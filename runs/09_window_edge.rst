@@ -49,7 +49,8 @@ Runs
 
 - Run 12: ``make signoff`` on the rebuilt layout. SIGNOFF PASS (29 passed), but setup at SS was
   +42.4 ps, 3.5 ps below release 1.0, on multiplier-depth paths in the lane's first twiddle
-  multiplier. Hold at FF was +10.1 ps.
+  multiplier. Hold at FF was +10.1 ps. Its own steps were stopped during the power runs, once
+  the setup figure had decided the next change.
 - Run 13: a new stage on the routed database, ``5_4_setup``, lets timing repair swap cells on
   endpoints within 45 ps of the clock to another threshold of the same footprint, and fails if a
   cell is added, moved, removed or resized. It swapped 65 cells, and the flow's own reading went
