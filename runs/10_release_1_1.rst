@@ -183,6 +183,14 @@ Of these, 34 are covered to 70% or more by a bank SRAM or the profile register f
 layouts are empty. The last eleven draws tried (seeds 38 to 48) would have added 0 to 2
 windows each. The default draw of release runs 16 and 17 is the same as run 15's.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of the head of main, with no HOME, passed all nine steps in 8
+minutes 8 seconds: the model tests in 56 s (the window-edge sweeps among them), the unit
+benches, the own checks' bad cases, sign-off's function checks with mutants and coverage in
+203 s, the flow to placement, the equivalence of the placed netlist and the early check.
+
 What is open
 ------------
 
