@@ -16,6 +16,8 @@ module prach_pdp_ram (
   logic [6:0]  waddr;
   logic [63:0] wdata;
   logic [63:0] rdata;
+  logic        read_clk;
+  logic        write_clk;
 
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -41,13 +43,31 @@ module prach_pdp_ram (
     end
   end
 
+  // MACRO CLOCK GATES
+  // Each port is clocked only on the edges where it samples its enable high, in scan shift too.
+  prach_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (ren),
+    .test_enable(1'b0),
+    .reset      (1'b0),
+    .gated_clk  (read_clk)
+  );
+
+  prach_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (wen),
+    .test_enable(1'b0),
+    .reset      (1'b0),
+    .gated_clk  (write_clk)
+  );
+
   // MACRO
   fakeregfile_128x64 u_ram (
-    .rclk     (clk),
+    .rclk     (read_clk),
     .raddr_in (raddr),
     .ren_in   (ren),
     .rdata_out(rdata),
-    .wclk     (clk),
+    .wclk     (write_clk),
     .waddr_in (waddr),
     .wen_in   (wen),
     .wdata_in (wdata),

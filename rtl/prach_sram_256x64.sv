@@ -11,6 +11,7 @@ module prach_sram_256x64 (
 );
 
   logic        ram_clk;
+  logic        macro_clk;
   logic        chip_enable;   // macro ce_in
   logic        write_enable;  // macro we_in
   logic [7:0]  address;
@@ -18,7 +19,7 @@ module prach_sram_256x64 (
   logic        read_pending;  // macro output holds a word read on the last edge
   logic [63:0] ram_rdata;
 
-  // CLOCK GATE
+  // REGISTER CLOCK GATE
   prach_clock_gate u_gate (
     .clk        (clk),
     .enable     (req | chip_enable | read_pending),
@@ -44,9 +45,20 @@ module prach_sram_256x64 (
     write_data <= wdata;
   end
 
+  // MACRO CLOCK GATE
+  // The macro is clocked only on the edges where it samples its chip enable high, in scan shift
+  // too. Its test pin stays low, so that shift does not clock it on every edge.
+  prach_clock_gate u_macro_gate (
+    .clk        (clk),
+    .enable     (chip_enable),
+    .test_enable(1'b0),
+    .reset      (1'b0),
+    .gated_clk  (macro_clk)
+  );
+
   // MACRO
   fakeram_256x64 u_ram (
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (chip_enable),
     .we_in  (write_enable),
     .addr_in(address),
