@@ -35,7 +35,8 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
 
 # SRAM BRANCHES
 # Each macro is clocked 35 ps ahead of the registers that launch into it, for the 50 ps hold
-# at its inputs, by a branch of buffers tapped from its own clock within 200 um.
+# at its inputs, by a branch of buffers tapped from its own clock within 200 um to the clock
+# pin of its gate.
 set macro_offset 35.0
 estimate_parasitics -placement
 set branches [hang_macros $detached $scenes $macro_offset 200.0]
@@ -65,12 +66,12 @@ estimate_parasitics -placement
 
 # MACRO CLOCK REPORT
 set out [open $build/reports/4_1_macro_clocks.txt w]
-puts $out [format "%-28s %-26s %-34s %s" macro tap branch "offset (ps) by scene"]
+puts $out [format "%-40s %-26s %-34s %s" "macro or gate" tap branch "offset (ps) by scene"]
 dict for {inst branch} $branches {
   lassign $branch tap chain registers
   set iterms [dict keys [dict get $detached $inst]]
   set offsets [lmap {scene offset} [branch_offsets $iterms $registers $scenes] { format "%s %.1f" $scene $offset }]
-  puts $out [format "%-28s %-26s %-34s %s" [$inst getName] $tap [join [lmap cell $chain { regsub {_ASAP7_75t_} $cell . }] " "] [join $offsets ", "]]
+  puts $out [format "%-40s %-26s %-34s %s" [$inst getName] $tap [join [lmap cell $chain { regsub {_ASAP7_75t_} $cell . }] " "] [join $offsets ", "]]
 }
 close $out
 

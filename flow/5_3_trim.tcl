@@ -18,13 +18,9 @@ unset_case_analysis [get_ports scan_en]
 set macro_offset 35.0
 set window {30.0 40.0}
 set macros {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set iterms [lmap iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || ![is_clock_pin $iterm]} continue
-    set iterm
-  }]
-  dict set macros $inst [list $iterms [find_branch $inst [lindex $iterms 0]] [launching_registers $inst]]
+dict for {inst iterms} [branch_ends] {
+  set registers [launching_registers [[measured_pin [lindex $iterms 0]] getInst]]
+  dict set macros $inst [list $iterms [find_branch $inst [lindex $iterms 0]] $registers]
 }
 read_spef $build/5_2_drt.spef
 set aims [dict create {*}[concat {*}[lmap scene $scenes { list $scene $macro_offset }]]]
@@ -83,7 +79,7 @@ foreach round {1 2 3} {
   set sized 0
   global_route -start_incremental
   puts $out "round $round"
-  puts $out [format "%-28s %-40s %-40s %s" macro "routed" "sized" "branch"]
+  puts $out [format "%-40s %-40s %-40s %s" "macro or gate" "routed" "sized" "branch"]
   dict for {inst entry} $macros {
     lassign $entry iterms branch registers
     set found [branch_offsets $iterms $registers $scenes]
@@ -106,7 +102,7 @@ foreach round {1 2 3} {
       }
       dict set macros $inst [list $iterms $branch $registers]
     }
-    puts $out [format "%-28s %-40s %-40s %s" [$inst getName] \
+    puts $out [format "%-40s %-40s %-40s %s" [$inst getName] \
       [join [lmap {scene offset} $found { format "%s %.1f" $scene $offset }] ", "] \
       [join [lmap {scene offset} $offsets { format "%s %.1f" $scene $offset }] ", "] \
       [join [lmap cell $chain { regsub {_ASAP7_75t_} $cell . }] " "]]

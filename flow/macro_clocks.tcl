@@ -1,17 +1,65 @@
 # MACRO CLOCK PINS
-# The tree builder would give the SRAMs a tree of their own, balanced apart from the registers,
-# so their clock pins come off before the tree is built. It returns {instance {iterm net ..} ..}.
+# Each macro clock pin is driven by a clock gate of its own, which is the end of the macro's
+# branch. The tree builder would give those gates a tree of their own, balanced apart from the
+# registers, so their clock pins come off before the tree is built, and each gate moves to its
+# macro pin at the x4 size, since the pin takes 25 fF. A macro pin without a gate of its own is
+# the end of its branch itself. It returns {instance {iterm net ..} ..} for the ends.
 proc detach_macro_clocks {} {
   set detached {}
-  foreach inst [$::block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || ![is_clock_pin $iterm]} continue
+  dict for {inst iterms} [branch_ends] {
+    if {![[$inst getMaster] isBlock]} {
+      set master [[ord::get_db] findMaster [regsub {x[0-9]+(p[0-9]+)?(DC)?_} [[$inst getMaster] getName] {x4_}]]
+      if {$master ne "NULL"} { $inst swapMaster $master }
+      lassign [pin_center [lindex [gated_pins $inst] 0]] x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    foreach iterm $iterms {
       dict lappend detached $inst $iterm [$iterm getNet]
       $iterm disconnect
     }
   }
   return $detached
+}
+
+# Ends of the macros' branches: {instance {iterm ..} ..}, a gate with its clock pin, or a macro
+# with the clock pins that no gate of their own drives.
+proc branch_ends {} {
+  set ends {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || ![is_clock_pin $iterm]} continue
+      set gate [own_gate $iterm]
+      if {$gate eq ""} {
+        dict lappend ends $inst $iterm
+      } else {
+        dict set ends $gate [list [$gate findITerm CLK]]
+      }
+    }
+  }
+  return $ends
+}
+
+# The clock gate that drives a macro pin and nothing outside that macro, or "".
+proc own_gate {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set gate [$driver getInst]
+  if {![regexp {^ICG} [[$gate getMaster] getName]]} { return "" }
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isInputSignal] && [$load getInst] ne [$iterm getInst]} { return "" }
+  }
+  return $gate
+}
+
+# Macro pins that a gate drives.
+proc gated_pins {gate} {
+  set pins {}
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} { lappend pins $load }
+  }
+  return $pins
 }
 
 # TIMING QUERIES
@@ -135,17 +183,11 @@ proc remove_branch {branch iterms} {
   }
 }
 
-# The pin whose arrival counts: the macro's own, also where the branch ends on its own gate.
+# The pin whose arrival counts: the macro's own, also where the branch ends on its gate.
 proc measured_pin {iterm} {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} { return $iterm }
-  foreach pin [$inst getITerms] {
-    if {![$pin isOutputSignal]} continue
-    foreach load [[$pin getNet] getITerms] {
-      if {[$load isInputSignal]} { return $load }
-    }
-  }
-  return $iterm
+  lindex [gated_pins $inst] 0
 }
 
 # Offsets (registers' mean arrival less the macro's) at every scene.
@@ -156,50 +198,6 @@ proc branch_offsets {iterms registers scenes} {
     dict set offsets $scene [expr {[mean_arrival $registers $scene] - [clock_arrival $pin $scene]}]
   }
   return $offsets
-}
-
-# The net at the root of the tree that a clock net belongs to, up through its buffers.
-proc clock_root {net} {
-  while {[set driver [$net getFirstOutput]] ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $net
-}
-
-# A macro clocked behind a gate of the logic gets a copy of that gate by its pins, with the
-# same enable inputs, so that its branch can be tapped from the free tree like the others.
-# It returns the copy's clock pin, where the branch ends, and the root net of the free tree.
-proc copy_gate {inst iterms net} {
-  set gate [[$net getFirstOutput] getInst]
-  set name "[string map {/ _ . _} [$inst getName]]_clock_gate"
-
-  # The macro's clock pins (25 fF each) are far too much load for an ICGx1, so the copy takes
-  # the x4 size of the same gate.
-  set master [[ord::get_db] findMaster [regsub {x[0-9]+(p[0-9]+)?(DC)?_} [[$gate getMaster] getName] {x4_}]]
-  if {$master eq "NULL"} { set master [$gate getMaster] }
-  set copy [odb::dbInst_create $::block $master $name]
-  lassign [pin_center [lindex $iterms 0]] x y
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  set clock NULL
-  foreach pin [$gate getITerms] {
-    if {![$pin isInputSignal]} continue
-    if {[is_clock_pin $pin]} {
-      set clock [$copy findITerm [[$pin getMTerm] getName]]
-      set root [clock_root [$pin getNet]]
-    } else {
-      [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
-    }
-  }
-  set gated [odb::dbNet_create $::block ${name}_net]
-  $gated setSigType CLOCK
-  foreach pin [$copy getITerms] {
-    if {[$pin isOutputSignal]} { $pin connect $gated }
-  }
-  foreach iterm $iterms {
-    $iterm connect $gated
-  }
-  list $clock $root
 }
 
 # One trial branch: its miss from the aim at the worst scene, its offsets, and the macro's
@@ -364,22 +362,10 @@ proc hang_macros {detached scenes aim reach} {
   set ::branch_nets {}
   set branches {}
   set choices {}
-  set targets {}
-  set roots {}
   foreach round {1 2} {
     dict for {inst pins} $detached {
       set iterms [dict keys $pins]
       set net [lindex [dict values $pins] 0]
-      set driver [$net getFirstOutput]
-      if {$round == 1 && $driver ne "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
-        lassign [copy_gate $inst $iterms $net] clock net
-        dict set targets $inst $clock
-        dict set roots $inst $net
-      }
-      if {[dict exists $targets $inst]} {
-        set iterms [list [dict get $targets $inst]]
-        set net [dict get $roots $inst]
-      }
       if {$round == 2} {
         lassign [dict get $choices $inst] tap chain registers found
         set offsets [branch_offsets $iterms $registers $scenes]
@@ -403,10 +389,8 @@ proc hang_macros {detached scenes aim reach} {
   }
 
   # Repairs may size or remove cells that were placed by hand, unless they are kept.
-  foreach clock [dict values $targets] {
-    set_dont_touch [get_cells [[$clock getInst] getName]]
-  }
   dict for {inst branch} $branches {
+    if {![[$inst getMaster] isBlock]} { set_dont_touch [get_cells [$inst getName]] }
     foreach cell [lindex $branch 0] {
       set_dont_touch [get_cells [$cell getName]]
     }
@@ -417,8 +401,8 @@ proc hang_macros {detached scenes aim reach} {
   return $choices
 }
 
-# The branch of a macro in a saved layout: its cells and nets from the tap to the pins, found
-# by the names that hang_macros gave them.
+# The branch of a macro in a saved layout: its cells and nets from the tap to its end, found by
+# the names that hang_macros gave them.
 proc find_branch {inst iterm} {
   set name "[string map {/ _ . _} [$inst getName]]_clock_"
   set cells {}
@@ -427,12 +411,8 @@ proc find_branch {inst iterm} {
   while {$net ne "NULL" && [string match $name* [$net getName]]} {
     set driver [[$net getFirstOutput] getInst]
     set nets [linsert $nets 0 $net]
-    if {[regexp {^BUF} [[$driver getMaster] getName]]} {
-      set cells [linsert $cells 0 $driver]
-      set net [[$driver findITerm A] getNet]
-    } else {
-      set net [[lindex [lmap pin [$driver getITerms] { if {[$pin isInputSignal] && [is_clock_pin $pin]} { set pin } else continue }] 0] getNet]
-    }
+    set cells [linsert $cells 0 $driver]
+    set net [[$driver findITerm A] getNet]
   }
   list $cells $nets
 }
