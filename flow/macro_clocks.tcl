@@ -1,65 +1,121 @@
 # MACRO CLOCK PINS
-# Each macro clock pin is driven by a clock gate of its own, which is the end of the macro's
-# branch. The tree builder would give those gates a tree of their own, balanced apart from the
-# registers, so their clock pins come off before the tree is built, and each gate moves to its
-# macro pin at the x4 size, since the pin takes 25 fF. A macro pin without a gate of its own is
-# the end of its branch itself. It returns {instance {iterm net ..} ..} for the ends.
+# Each macro clock pin is driven by a clock gate of its own, and the macro's branch ends on the
+# clock pin of that gate. The tree builder would give those gates a tree of their own, balanced
+# apart from the registers, so their clock pins come off before the tree is built, and each gate
+# moves to its macro pin at the x4 size, since the pin takes 25 fF. A gate that is clocked behind
+# a gate of the logic, which also clocks registers, gets a copy of that gate by the macro, with
+# the same enable inputs, so that its branch can be tapped from the free tree like the others.
+# It returns {instance {iterm net ..} ..} for the ends.
 proc detach_macro_clocks {} {
   set detached {}
+  set copies {}
   dict for {inst iterms} [branch_ends] {
-    if {![[$inst getMaster] isBlock]} {
-      set master [[ord::get_db] findMaster [regsub {x[0-9]+(p[0-9]+)?(DC)?_} [[$inst getMaster] getName] {x4_}]]
-      if {$master ne "NULL"} { $inst swapMaster $master }
-      lassign [pin_center [lindex [gated_pins $inst] 0]] x y
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm $iterms {
+        dict lappend detached $inst $iterm [$iterm getNet]
+        $iterm disconnect
+      }
+      continue
     }
-    foreach iterm $iterms {
-      dict lappend detached $inst $iterm [$iterm getNet]
-      $iterm disconnect
+    set macro [[measured_pin [lindex $iterms 0]] getInst]
+    lassign [pin_center [measured_pin [lindex $iterms 0]]] x y
+    set master [[ord::get_db] findMaster [regsub {x[0-9]+(p[0-9]+)?(DC)?_} [[$inst getMaster] getName] {x4_}]]
+    if {$master ne "NULL"} { $inst swapMaster $master }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+
+    set clock [lindex $iterms 0]
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+      set key [list $macro [$driver getInst]]
+      if {![dict exists $copies $key]} {
+        set copy [copy_gate [$driver getInst] $macro $x $y]
+        dict set copies $key $copy
+        set end [$copy findITerm CLK]
+        dict lappend detached $copy $end [$end getNet]
+        $end disconnect
+      }
+      $clock disconnect
+      $clock connect [[[dict get $copies $key] findITerm GCLK] getNet]
+      continue
     }
+    dict lappend detached $inst $clock [$clock getNet]
+    $clock disconnect
   }
   return $detached
 }
 
-# Ends of the macros' branches: {instance {iterm ..} ..}, a gate with its clock pin, or a macro
-# with the clock pins that no gate of their own drives.
+# A copy of a gate of the logic at (x, y), clocked like it and with the same enable inputs. Its
+# output net has no loads yet.
+proc copy_gate {gate macro x y} {
+  set name "[string map {/ _ . _} [$macro getName]]_clock_gate"
+  set copy [odb::dbInst_create $::block [$gate getMaster] $name]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  foreach pin [$gate getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+    }
+  }
+  set gated [odb::dbNet_create $::block ${name}_net]
+  $gated setSigType CLOCK
+  [$copy findITerm GCLK] connect $gated
+  return $copy
+}
+
+# Ends of the macros' branches: {instance {iterm ..} ..}. From each macro clock pin the end is the
+# clock pin of the last gate up the clock that serves that macro alone, or the macro pin where
+# no such gate drives it.
 proc branch_ends {} {
   set ends {}
   foreach inst [$::block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || ![is_clock_pin $iterm]} continue
-      set gate [own_gate $iterm]
-      if {$gate eq ""} {
+      set end $iterm
+      while {[set gate [own_gate $end $inst]] ne ""} {
+        set end [$gate findITerm CLK]
+      }
+      if {$end eq $iterm} {
         dict lappend ends $inst $iterm
       } else {
-        dict set ends $gate [list [$gate findITerm CLK]]
+        dict set ends [$end getInst] [list $end]
       }
     }
   }
   return $ends
 }
 
-# The clock gate that drives a macro pin and nothing outside that macro, or "".
-proc own_gate {iterm} {
+# The clock gate that drives the pin and nothing but the macro's pins and its own gates, or "".
+proc own_gate {iterm macro} {
   set driver [[$iterm getNet] getFirstOutput]
   if {$driver eq "NULL"} { return "" }
   set gate [$driver getInst]
   if {![regexp {^ICG} [[$gate getMaster] getName]]} { return "" }
   foreach load [[$iterm getNet] getITerms] {
-    if {[$load isInputSignal] && [$load getInst] ne [$iterm getInst]} { return "" }
+    if {![$load isInputSignal] || [$load getInst] eq $macro} continue
+    if {![regexp {^ICG} [[[$load getInst] getMaster] getName]]} { return "" }
+    if {[$load getMTerm] ne [[[$load getInst] getMaster] findMTerm CLK]} { return "" }
+    set below [lindex [gated_pins [$load getInst]] 0]
+    if {$below eq "" || [measured_pin $below] eq "" || [[measured_pin $below] getInst] ne $macro} { return "" }
   }
   return $gate
 }
 
-# Macro pins that a gate drives.
-proc gated_pins {gate} {
-  set pins {}
-  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$load isInputSignal]} { lappend pins $load }
+# The gate and the gates below it, down to the macro.
+proc gates_from {gate} {
+  set gates [list $gate]
+  foreach pin [gated_pins $gate] {
+    if {![[[$pin getInst] getMaster] isBlock]} { lappend gates {*}[gates_from [$pin getInst]] }
   }
-  return $pins
+  return $gates
+}
+
+# Input pins that a gate drives.
+proc gated_pins {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} { return {} }
+  lmap load [$net getITerms] { if {[$load isInputSignal]} { set load } else continue }
 }
 
 # TIMING QUERIES
@@ -183,11 +239,14 @@ proc remove_branch {branch iterms} {
   }
 }
 
-# The pin whose arrival counts: the macro's own, also where the branch ends on its gate.
+# The pin whose arrival counts: the macro's own, down through the gates where the branch ends on
+# a gate. It is "" below a gate that drives nothing.
 proc measured_pin {iterm} {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} { return $iterm }
-  lindex [gated_pins $inst] 0
+  while {![[[$iterm getInst] getMaster] isBlock]} {
+    set iterm [lindex [gated_pins [$iterm getInst]] 0]
+    if {$iterm eq ""} { return "" }
+  }
+  return $iterm
 }
 
 # Offsets (registers' mean arrival less the macro's) at every scene.
@@ -390,7 +449,11 @@ proc hang_macros {detached scenes aim reach} {
 
   # Repairs may size or remove cells that were placed by hand, unless they are kept.
   dict for {inst branch} $branches {
-    if {![[$inst getMaster] isBlock]} { set_dont_touch [get_cells [$inst getName]] }
+    if {![[$inst getMaster] isBlock]} {
+      foreach gate [gates_from $inst] {
+        set_dont_touch [get_cells [$gate getName]]
+      }
+    }
     foreach cell [lindex $branch 0] {
       set_dont_touch [get_cells [$cell getName]]
     }
