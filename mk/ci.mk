@@ -1,7 +1,8 @@
 CI_LOGS = build/ci
 UNIT_BENCHES = $(patsubst tests/unit/run_%.sh,%,$(sort $(wildcard tests/unit/run_*.sh)))
 
-.PHONY: ci ci-model ci-function ci-early equivalence $(addprefix ci-unit-,$(UNIT_BENCHES))
+.PHONY: ci ci-model ci-function ci-early equivalence $(addprefix ci-unit-,$(UNIT_BENCHES)) \
+  check-memory-clocks-fails
 
 # PLACED NETLIST
 $(eval $(call stamp,3_5_netlist,$(BUILD)/3_3_dplace.odb flow/3_5_netlist.tcl $(LAYOUT_COMMON)))
@@ -20,6 +21,28 @@ ci-model:
 
 $(addprefix ci-unit-,$(UNIT_BENCHES)): ci-unit-%:
 	sh tests/unit/run_$*.sh
+
+# The memory benches must fail on a copy of a wrapper whose macro clock gate is held open, one
+# gate at a time.
+MEMORY_CASES = build/unit/memories_open
+RUN_MEMORY_BENCHES = sh tests/unit/run_memories.sh
+
+check-memory-clocks-fails:
+	@mkdir -p $(MEMORY_CASES)/bank $(MEMORY_CASES)/read $(MEMORY_CASES)/write
+	sed "s/\.enable *(chip_enable)/.enable(1'b1)/" rtl/prach_sram_256x64.sv \
+	  > $(MEMORY_CASES)/bank/prach_sram_256x64.sv
+	sed "s/\.enable *(ren)/.enable(1'b1)/" rtl/prach_pdp_ram.sv \
+	  > $(MEMORY_CASES)/read/prach_pdp_ram.sv
+	sed "s/\.enable *(wen)/.enable(1'b1)/" rtl/prach_pdp_ram.sv \
+	  > $(MEMORY_CASES)/write/prach_pdp_ram.sv
+	$(call expect_failure,memory_clock_bank,BUILD_DIR=$(MEMORY_CASES)/bank \
+	  BANK_WRAPPER=$(MEMORY_CASES)/bank/prach_sram_256x64.sv $(RUN_MEMORY_BENCHES),u_ram.clk rose)
+	$(call expect_failure,memory_clock_read,BUILD_DIR=$(MEMORY_CASES)/read \
+	  PROFILE_WRAPPER=$(MEMORY_CASES)/read/prach_pdp_ram.sv $(RUN_MEMORY_BENCHES),u_ram.rclk rose)
+	$(call expect_failure,memory_clock_write,BUILD_DIR=$(MEMORY_CASES)/write \
+	  PROFILE_WRAPPER=$(MEMORY_CASES)/write/prach_pdp_ram.sv $(RUN_MEMORY_BENCHES),u_ram.wclk rose)
+
+check-scripts-fail: check-memory-clocks-fails
 
 # The RTL is frozen, so coverage runs beside the mutants. The partial verdict is the best that
 # a run with --only can give, and anything else fails.
