@@ -16,7 +16,8 @@ POWER_RUNS = workload halfload idle
 
 .PHONY: signoff signoff-run signoff-power $(addprefix signoff-power-,$(POWER_RUNS))
 .PHONY: check-scan check-four-state check-vt-share check-utilization check-power-ratios check-scripts-fail \
-  check-final-equivalence equivalence-case check-equivalence-fails report-hold-buffers report-worst-paths
+  check-final-equivalence equivalence-case check-equivalence-fails report-hold-buffers report-worst-paths \
+  report-macro-power check-macro-power-fails
 
 # WHOLE RUN
 # Only SIGNOFF PASS passes. OPEN exits 0, but leaves misses on the pending list.
@@ -58,6 +59,17 @@ signoff-power:
 check-power-ratios:
 	$(PYTHON) scripts/power_ratios.py --full $(SIGNOFF_OUT)/power_workload/report.json \
 	  --half $(SIGNOFF_OUT)/power_halfload/report.json --idle $(SIGNOFF_OUT)/power_idle/report.json
+
+# Macro and standard-cell power at each load, with a check that every macro clock pin rises only
+# on the cycles where its port is accessed. MACRO_POWER_BASE names another sign-off folder whose
+# three power runs are set beside these.
+MACRO_POWER_BASE =
+
+report-macro-power:
+	$(PYTHON) scripts/macro_power.py --idle $(SIGNOFF_OUT)/power_idle --half $(SIGNOFF_OUT)/power_halfload \
+	  --full $(SIGNOFF_OUT)/power_workload --check-pulses --out $(SIGNOFF_OUT)/macro_power.rst \
+	  $(if $(MACRO_POWER_BASE),--base-idle $(MACRO_POWER_BASE)/power_idle \
+	  --base-half $(MACRO_POWER_BASE)/power_halfload --base-full $(MACRO_POWER_BASE)/power_workload)
 
 # OWN SCRIPTS
 check-scan: $(FINAL_NETLIST)
@@ -149,6 +161,17 @@ check-scripts-fail: check-clock-tree-fails check-equivalence-fails
 	  --half $(POWER_CASES)/half.json --idle $(POWER_CASES)/idle_high.json,^FAIL idle)
 	$(call expect_failure,power_missing,$(PYTHON) scripts/power_ratios.py --full $(POWER_CASES)/full.json \
 	  --half $(POWER_CASES)/half_no_macro.json --idle $(POWER_CASES)/none.json,^FAIL half: no macro_power_mw)
+
+# Release 1.1 clocked its bank macros on every cycle, so its power runs must fail the pulse check.
+# The cases keep only the macro rows of the instance tables.
+MACRO_PINS_1_1 = $(POWER_CASES)/macro_pins_1_1
+
+check-scripts-fail: check-macro-power-fails
+
+check-macro-power-fails:
+	$(call expect_failure,macro_power,$(PYTHON) scripts/macro_power.py --idle $(MACRO_PINS_1_1)/idle \
+	  --half $(MACRO_PINS_1_1)/halfload --full $(MACRO_PINS_1_1)/workload --macro-rows-only --check-pulses \
+	  --out $(SCRIPT_CASES)/macro_power.rst,^FAIL u_banks/u_set_a_0.u_ram/clk: 109998 rising edges)
 
 # SIGN-OFF
 # Every step runs, each with its own log, and the target fails at the end if one of them failed.
