@@ -23,12 +23,13 @@ $(addprefix ci-unit-,$(UNIT_BENCHES)): ci-unit-%:
 	sh tests/unit/run_$*.sh
 
 # The memory benches must fail on a copy of a wrapper whose macro clock gate is held open, one
-# gate at a time.
+# gate at a time. The last copy holds the profile's registered write enable at 1, a mutant that
+# only the write clock's edges show, since the macro then writes its last word again.
 MEMORY_CASES = build/unit/memories_open
 RUN_MEMORY_BENCHES = sh tests/unit/run_memories.sh
 
 check-memory-clocks-fails:
-	@mkdir -p $(MEMORY_CASES)/bank $(MEMORY_CASES)/read $(MEMORY_CASES)/write
+	@mkdir -p $(MEMORY_CASES)/bank $(MEMORY_CASES)/read $(MEMORY_CASES)/write $(MEMORY_CASES)/write_enable
 	sed "s/\.enable *(chip_enable)/.enable(1'b1)/" rtl/prach_sram_256x64.sv \
 	  > $(MEMORY_CASES)/bank/prach_sram_256x64.sv
 	sed "s/\.enable *(ren)/.enable(1'b1)/" rtl/prach_pdp_ram.sv \
@@ -41,6 +42,10 @@ check-memory-clocks-fails:
 	  PROFILE_WRAPPER=$(MEMORY_CASES)/read/prach_pdp_ram.sv $(RUN_MEMORY_BENCHES),u_ram.rclk rose)
 	$(call expect_failure,memory_clock_write,BUILD_DIR=$(MEMORY_CASES)/write \
 	  PROFILE_WRAPPER=$(MEMORY_CASES)/write/prach_pdp_ram.sv $(RUN_MEMORY_BENCHES),u_ram.wclk rose)
+	sed -e "s/wen <= 1'b0;/wen <= 1'b1;/" -e "s/wen <= write_enable;/wen <= 1'b1;/" rtl/prach_pdp_ram.sv \
+	  > $(MEMORY_CASES)/write_enable/prach_pdp_ram.sv
+	$(call expect_failure,memory_write_enable_stuck,BUILD_DIR=$(MEMORY_CASES)/write_enable \
+	  PROFILE_WRAPPER=$(MEMORY_CASES)/write_enable/prach_pdp_ram.sv $(RUN_MEMORY_BENCHES),u_ram.wclk rose)
 
 check-scripts-fail: check-memory-clocks-fails
 
