@@ -5,6 +5,7 @@ The plan was reviewed before any design work by working concrete cases through i
 found is listed below with its fix and the test or run that covers it. Rows D1 and D2 come from a
 second reading of the plan, after the specification had been written. Row D3 is a defect of
 release 1.0, found by a sweep of the reference model after release and fixed in release 1.1.
+Row D4 comes from release 1.1's power runs and is fixed in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +123,15 @@ release 1.0, found by a sweep of the reference model after release and fixed in 
        within two bins of a cancelled one, which is never reported.
      - Model tests of the window edge (sweeps at Ncs 13, 2, 6, 27 and 69, two users, the
        mask's cost); bench run ``cancel``, occasions 5 to 28; the peak picker's unit vectors.
+   * - D4
+     - Release 1.1 at idle: each bank SRAM's clock pin sits on the free ``clk`` and both PDP
+       clock pins on the combiner's clock, and the SRAM views charge 1.345 pJ on every clock edge
+       whatever the enable says. The eight bank SRAMs take 2.69 mW each with no access at all,
+       22.7 mW of the block's 23.3 mW of Liberty power at idle.
+     - medium
+     - Each SRAM clock pin has a gate of its own whose enable is the register that the macro
+       samples, so it pulses on its access cycles alone (specification, Macro clocks). Each gate
+       stands at its pin and starts the macro's clock branch.
+     - Unit benches of both memory wrappers (each pin's edges against its access cycles, also in
+       reset and shift, failing once on a gate held open); the power runs' count of each pin's
+       edges against its access cycles; every locked bench case unchanged.

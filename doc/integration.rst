@@ -247,10 +247,12 @@ Scan
 
 In scan shift ``scan_en`` is 1 and ``rst_n`` is held high, and the 16 chains shift from
 ``scan_in[i]`` to ``scan_out[i]`` on each rising edge of ``clk``. ``scan_en`` also opens every
-clock gate. In functional operation ``scan_en`` must be 0, and ``scan_out`` carries no function.
-The chains are stitched in the layout once the clock tree is built: the flops are grouped by
-the clock net at their clock pin, the groups are dealt to the chains from south to north, and
-each chain runs west to east through its groups.
+clock gate of the registers. An SRAM clock pin pulses in shift only on the edges where its enable
+register holds a 1 (specification, Macro clocks), so shift can write into the SRAMs. In functional
+operation ``scan_en`` must be 0, and ``scan_out`` carries no function. The chains are stitched in
+the layout once the clock tree is built: the flops are grouped by the clock net at their clock pin,
+the groups are dealt to the chains from south to north, and each chain runs west to east through
+its groups.
 
 .. include:: integration_tables.rst
    :start-after: .. BEGIN chains

@@ -150,12 +150,16 @@ Where requests meet
   accepts the push on that edge.
 - The bank SRAMs and the PDP each have one owner per cycle, as the specification's Memories
   section sets out. Nothing outside the block can reach them.
+- Each SRAM clock pin pulses only on the cycles on which that SRAM is accessed: never at idle,
+  at most once in reset, and in scan shift only where its enable register holds a 1
+  (specification, Macro clocks).
 
 Scan
 ----
 
-In scan shift ``scan_en`` is 1 and ``rst_n`` is held high. The 16 chains shift from
-``scan_in[i]`` to ``scan_out[i]`` on each rising edge of ``clk``. ``scan_en`` also opens every
-clock gate. The chains are stitched in the layout, so their lengths and order are given by the
-layout's scan report, not here. In functional operation ``scan_en`` must be 0, and
-``scan_out`` carries no function.
+In scan shift ``scan_en`` is 1 and ``rst_n`` is held high. The 16 chains shift from ``scan_in[i]``
+to ``scan_out[i]`` on each rising edge of ``clk``. ``scan_en`` also opens every clock gate of the
+registers. An SRAM clock pin pulses in shift only on the edges where its enable register holds a 1
+(specification, Macro clocks), so shift can write into the SRAMs. The chains are stitched in the
+layout, so their lengths and order are given by the layout's scan report, not here. In functional
+operation ``scan_en`` must be 0, and ``scan_out`` carries no function.

@@ -643,8 +643,8 @@ Every SRAM has one owner in each cycle. Ingest owns the capture set. In the proc
 lane reads SRAM p only while antennas 2p and 2p + 1 are searched, and the canceller owns every
 other SRAM of the set. An assertion checks that no SRAM has two requesters in one cycle.
 
-The PDP is a two-port register file of 128 words of 64 bits, with its read and write clocks both
-on ``clk``. Word w holds bin 2w in bits 31:0 and bin 2w + 1 in bits 63:32. A read and a write of
+The PDP is a two-port register file of 128 words of 64 bits. Its read and write clocks come from
+the combiner's clock, each through a gate of its own (see Macro clocks). Word w holds bin 2w in bits 31:0 and bin 2w + 1 in bits 63:32. A read and a write of
 the same word in one cycle return the old word. The design never relies on that case.
 
 Every SRAM input comes from a register, and every SRAM output goes straight into a register. A
@@ -657,10 +657,52 @@ The block has one clock, ``clk``, at 1.0 GHz in functional mode and 100 MHz in s
 SRAM types are clocked by it, and no path needs a multicycle or false-path exception.
 
 Clock gates are the kit's integrated clock gate behind the ``prach_clock_gate`` wrapper, at most
-two levels deep: one per unit, and one per IFFT stage pair or multiplier pipeline below it. The
-wrapper's test enable is ``scan_en``, and it holds the gate open while the internal reset is
-active, so that a synchronous reset reaches every register behind a closed gate. At idle the
-lane, canceller, combiner and peak picker clocks are stopped and every SRAM's enable is low.
+two levels deep: one per unit, and one per IFFT stage pair or multiplier pipeline below it. For
+the registers, the wrapper's test enable is ``scan_en``, and it holds the gate open while the
+internal reset is active, so that a synchronous reset reaches every register behind a closed
+gate. The SRAM macros have gates of their own, set out below. At idle the lane, canceller,
+combiner and peak picker clocks are stopped, every SRAM's enable is low and no SRAM clock pin
+toggles.
+
+Macro clocks
+~~~~~~~~~~~~
+
+Each SRAM clock pin has a clock gate of its own, which passes an edge only when the macro samples
+an access on it. The gate's enable is the register that the macro samples on that edge, so the
+pin toggles on its access cycles alone. The SRAM models and views charge energy on every clock
+edge whatever the enable says, and the gates remove that charge on the idle cycles.
+
+=================  =========  ================  ===========================  ================
+macro              clock pin  gate              enable (macro pin)           gate's clock
+=================  =========  ================  ===========================  ================
+bank SRAM (eight)  ``clk``    ``u_macro_gate``  ``chip_enable`` (``ce_in``)  ``clk``
+PDP read port      ``rclk``   ``u_read_gate``   ``ren`` (``ren_in``)         combiner's clock
+PDP write port     ``wclk``   ``u_write_gate``  ``wen`` (``wen_in``)         combiner's clock
+=================  =========  ================  ===========================  ================
+
+The registers around each macro are as before. The chip enable and the port enables are
+registered in front of the macro. A bank's read word stays on the macro output until the read
+data register takes it, and the PDP's read word stays on its output until the next read. A
+macro does nothing on an edge with its enable low, so the gates change no data and no cycle.
+
+- Reset. The enable registers clear on the first edge of reset. A macro is clocked on that edge
+  only if an access was registered before it, and never again until reset ends. A write so
+  registered lands in the array. A bank read so registered is dropped, because the read data
+  register is not loaded after a reset edge, and ``rdata`` keeps the word of the read before.
+- Scan shift. The macro gates' test pins are tied low. A macro is clocked in shift on the edges
+  where its enable register, a scan flop, holds a 1, so shift can write shifted data into the
+  memories. Opening the gates with ``scan_en`` would clock every macro on every shift edge, and
+  closing them in shift would need ``scan_en`` at the PDP wrapper and would leave the gates'
+  enable paths untimed in the shift mode. No memory contents are kept across a scan test, and
+  the reports after a reset do not depend on them.
+- Capture. ``scan_en`` is 0 and each gate follows its enable register, so a capture edge clocks
+  exactly the macros whose enable register was loaded with a 1.
+
+The wrappers add ten gates, one cell each. In the layout each gate stands at its macro's clock
+pin, and the macro's clock branch starts there: the branch from the tree to the gate's clock pin
+sets the pin's lead over its launching registers. The two PDP gates are clocked through a copy of
+the combiner's gate placed beside them, because the combiner's own gate is too late in the tree
+for that lead.
 
 ``rst_n`` is registered once, and the internal reset is a second register. The port drives only
 that first register and the two handshake output registers, which it clears on the edge that
@@ -674,5 +716,6 @@ and a scan hop needs no hold buffer. In scan shift ``scan_en`` is 1 and ``rst_n`
 and ``scan_en`` is timed at the shift clock, so it changes only at the shift rate.
 
 SRAM inputs come straight from registers, and SRAM outputs go straight into registers. The bank
-macros need 50 ps of hold at their inputs, which is met by tapping their clock pins 30 to 40 ps
-earlier than the registers that launch into them, inside the 80 ps skew budget.
+macros need 50 ps of hold at their inputs, which is met by clocking their clock pins 30 to 40 ps
+earlier than the registers that launch into them, inside the 80 ps skew budget. The branch that
+sets this lead ends at each macro's own clock gate.
