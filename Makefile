@@ -97,11 +97,13 @@ check-routed-clock-tree: $(BUILD)/6_final.def
 	@$(call clock_check,$(BUILD)/6_final.def,$(BUILD)/6_1_fill.spef,$(SDC),$(BUILD)/reports/6_2_clock_tree.txt); \
 	  status=$$?; cat $(BUILD)/reports/6_2_clock_tree.txt; exit $$status
 
-# The check must reject a tree whose SRAM is clocked after its registers, and say why.
+# The check must reject a tree whose SRAM is clocked after its registers, and whose SRAM clock
+# pin hangs on the tree with no gate of its own, and say why.
 check-clock-tree-fails:
 	@$(call clock_check,tests/cases/bad_clock_tree.def,,tests/cases/bad_clock_tree.sdc,$(BUILD)/bad_clock_tree.txt) > /dev/null; \
 	  status=$$?; cat $(BUILD)/bad_clock_tree.txt; \
 	  test $$status -eq 1 && grep -q "u_ram/clk is -.* ps ahead of its launching registers" $(BUILD)/bad_clock_tree.txt \
+	    && grep -q "u_ram/clk is not driven by a clock gate of its own" $(BUILD)/bad_clock_tree.txt \
 	    && echo "the bad clock tree failed, as it must"
 
 cts: $(BUILD)/4_1_cts.odb $(BUILD)/reports/4_1_cts_func.txt $(BUILD)/reports/4_1_cts_shift.txt

@@ -58,6 +58,7 @@ foreach pin [all_registers -clock_pins] {
 }
 set macro_pins {}
 set launchers {}
+set failures {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set sources {}
@@ -65,6 +66,16 @@ foreach inst [$block getInsts] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     if {[get_property [pin_of $iterm] is_clock]} {
       lappend macro_pins [pin_of $iterm]
+
+      # Each macro clock pin has a clock gate of its own, which drives nothing outside the macro
+      set driver [[$iterm getNet] getFirstOutput]
+      set shared [lmap load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal] || [$load getInst] eq $inst} continue
+        set load
+      }]
+      if {$driver eq "NULL" || ![regexp {^ICG} [[[$driver getInst] getMaster] getName]] || [llength $shared]} {
+        lappend failures "[get_full_name [pin_of $iterm]] is not driven by a clock gate of its own"
+      }
       continue
     }
 
@@ -90,7 +101,6 @@ foreach inst [$block getInsts] {
 }
 
 # ARRIVALS
-set failures {}
 set out [open $::env(CLOCK_REPORT) w]
 puts $out "clock arrival at [llength $registers] register and [llength $macro_pins] macro clock pins of $::env(CLOCK_DEF)"
 puts $out "wires $wires; arrival midway between early and late, derates included"
