@@ -8,6 +8,7 @@ set checks [dict create \
   5_2_drt {placement power_grid clocked timed routed route_violations antennas} \
   5_3_trim {placement power_grid clocked timed routed route_violations antennas} \
   5_4_setup {placement power_grid clocked timed routed route_violations antennas} \
+  5_5_hold {placement power_grid clocked timed routed route_violations antennas} \
   6_1_fill {placement power_grid clocked timed routed route_violations antennas}]
 # Stages from the clock tree on time several corners, and the checks then read the first (SS);
 # STA-1556 says so.
