@@ -26,8 +26,8 @@ read_spef $build/5_2_drt.spef
 set aims [dict create {*}[concat {*}[lmap scene $scenes { list $scene $macro_offset }]]]
 
 # A branch that the sizing leaves outside the window is searched over every pair of buffer
-# sizes and thresholds, since the offsets at SS and FF can spread by nearly the whole window
-# and no single resize then brings both in. The pair that leaves the window least wins, and of
+# sizes and thresholds, with its gate's where it has one buffer, since the offsets at SS and FF
+# can spread by nearly the whole window and no single resize then brings both in. The pair that leaves the window least wins, and of
 # those the one that keeps the most room to both edges.
 set buffers [lsort [lmap master [concat {*}[lmap lib [[ord::get_db] getLibs] { $lib getMasters }]] {
   set name [$master getName]
@@ -44,7 +44,7 @@ proc fit_window {cells iterms registers scenes window buffers} {
   set best {}
   set combinations {{}}
   foreach cell $cells {
-    set choices $buffers
+    set choices [expr {[regexp {^ICG} [[$cell getMaster] getName]] ? $::gate_masters : $buffers}]
     set combinations [concat {*}[lmap combination $combinations { lmap master $choices { linsert $combination end $master } }]]
   }
   foreach combination $combinations {
@@ -84,17 +84,24 @@ foreach round {1 2 3} {
     lassign $entry iterms branch registers
     set found [branch_offsets $iterms $registers $scenes]
     set offsets $found
-    set chain [lmap cell [lindex $branch 0] { [$cell getMaster] getName }]
-    if {[lindex [window_miss $found $window] 0] > 0.0 && [llength [lindex $branch 0]]} {
+    set gate [end_gate $iterms]
+    if {[lindex [window_miss $found $window] 0] > 0.0 && [llength [concat [lindex $branch 0] $gate]]} {
       incr sized
-      foreach cell [lindex $branch 0] {
+      foreach cell [concat [lindex $branch 0] $gate] {
         $cell setDoNotTouch 0
       }
-      lassign [trim_branch $branch $iterms $registers $aims] branch chain offsets
-      if {[lindex [window_miss $offsets $window] 0] > 0.0 && [llength [lindex $branch 0]] <= 2} {
-        lassign [fit_window [lindex $branch 0] $iterms $registers $scenes $window $buffers] chain offsets
+      set branch [lindex [trim_branch $branch $iterms $registers $aims] 0]
+      set offsets [branch_offsets $iterms $registers $scenes]
+      set cells [lindex $branch 0]
+      if {[lindex [window_miss $offsets $window] 0] > 0.0 && [llength $cells] <= 1} {
+        set offsets [lindex [fit_window [concat $cells $gate] $iterms $registers $scenes $window $buffers] 1]
+      } elseif {[lindex [window_miss $offsets $window] 0] > 0.0 && [llength $cells] == 2} {
+        set offsets [lindex [fit_window $cells $iterms $registers $scenes $window $buffers] 1]
+        if {[lindex [window_miss $offsets $window] 0] > 0.0 && $gate ne ""} {
+          set offsets [lindex [fit_window $gate $iterms $registers $scenes $window $buffers] 1]
+        }
       }
-      foreach cell [lindex $branch 0] {
+      foreach cell [concat [lindex $branch 0] $gate] {
         $cell setDoNotTouch 1
       }
       foreach net [lindex $branch 1] {
@@ -105,7 +112,7 @@ foreach round {1 2 3} {
     puts $out [format "%-40s %-40s %-40s %s" [$inst getName] \
       [join [lmap {scene offset} $found { format "%s %.1f" $scene $offset }] ", "] \
       [join [lmap {scene offset} $offsets { format "%s %.1f" $scene $offset }] ", "] \
-      [join [lmap cell $chain { regsub {_ASAP7_75t_} $cell . }] " "]]
+      [join [lmap cell [concat [lindex $branch 0] $gate] { regsub {_ASAP7_75t_} [[$cell getMaster] getName] . }] " "]]
   }
   if {$sized == 0} {
     global_route -end_incremental

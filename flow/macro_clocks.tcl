@@ -259,21 +259,25 @@ proc branch_offsets {iterms registers scenes} {
   return $offsets
 }
 
-# One trial branch: its miss from the aim at the worst scene, its offsets, and the macro's
-# arrival at the slow scene.
+# One trial branch: its score, its offsets, and the macro's arrival at the slow scene. Sizing
+# moves a branch's offsets together by a few ps but hardly changes their spread over the
+# scenes, so the score is the larger of half that spread and the distance of their middle from
+# the aim, less the 5 ps that sizing can make up.
 proc try_branch {name tap iterms chain registers scenes aim} {
   set branch [build_branch $name $tap $iterms $chain]
   estimate_parasitics -placement
   set offsets [branch_offsets $iterms $registers $scenes]
   set arrival [clock_arrival [sta_pin [measured_pin [lindex $iterms 0]]] [lindex $scenes 0]]
   remove_branch $branch $iterms
-  set miss [tcl::mathfunc::max {*}[lmap {scene offset} $offsets { expr {abs($offset - $aim)} }]]
-  list $miss $offsets $arrival
+  set low [tcl::mathfunc::min {*}[dict values $offsets]]
+  set high [tcl::mathfunc::max {*}[dict values $offsets]]
+  set score [expr {max(($high - $low) / 2.0, abs(($high + $low) / 2.0 - $aim) - 5.0)}]
+  list $score $offsets $arrival
 }
 
 # Each macro is tried on nets of its own clock within reach, straight where one lies within
-# 40 um, or through a strong LVT buffer or chains of RVT buffers, and keeps the branch whose
-# offset lies nearest the aim at its worst scene. RVT cells slow down more from the fast to the
+# 40 um, or through a strong LVT buffer or chains of RVT buffers, and keeps the branch with the
+# best score, for the sizing that follows. RVT cells slow down more from the fast to the
 # slow corner than the LVT tree does, so a chain tapped higher in the tree holds its offset
 # better across the corners. The taps are the two nearest nets in each 25 ps band of arrival,
 # and a chain is left out where the delay that it had from the tap nearest in distance misses
@@ -327,19 +331,22 @@ proc search_branch {inst iterms net scenes aim reach} {
         }]] 0 1]
         if {abs($tap_arrival + $delay - $target) > 40.0} continue
       }
-      lassign [try_branch $name $tap $iterms $chain $registers $scenes $aim] miss offsets arrival
+      lassign [try_branch $name $tap $iterms $chain $registers $scenes $aim] score offsets arrival
       incr trials
       dict lappend seen $chain [list $distance [expr {$arrival - $tap_arrival}]]
-      if {![llength $best] || $miss < [lindex $best 0]} { set best [list $miss $tap $chain $offsets] }
+      if {![llength $best] || $score < [lindex $best 0]} { set best [list $score $tap $chain $offsets] }
     }
   }
-  lassign $best miss tap chain offsets
+  lassign $best score tap chain offsets
+  set miss [tcl::mathfunc::max {*}[lmap {scene offset} $offsets { expr {abs($offset - $aim)} }]]
   puts "[$inst getName]: $trials branches tried on [llength $taps] taps"
   list $tap $chain $registers $offsets $miss
 }
 
-# The chosen branch is then trimmed: each of its cells takes in turn the size and threshold
-# that bring the offsets nearest the aims, a dict of scene and offset, while that gains. Where
+# The chosen branch is then trimmed: each of its cells, and the gate where it ends on one,
+# takes in turn the size and threshold that bring the offsets nearest the aims, a dict of scene
+# and offset, while that gains. An RVT gate slows more from FF to SS than an LVT one, so the
+# gate's threshold moves the offsets at the corners apart or together. Where
 # the macro is still over 3 ps early at every scene, a buffer is put at the head of the branch
 # and all are sized again, and it stays if that gains. It returns the branch, its cells'
 # masters, the offsets and the miss.
@@ -349,8 +356,9 @@ proc trim_branch {branch iterms registers aims} {
     set offsets [branch_offsets $iterms $registers $scenes]
     set miss [tcl::mathfunc::max {*}[lmap {scene offset} $offsets { expr {abs($offset - [dict get $aims $scene])} }]]
   }
+  set gate [end_gate $iterms]
   eval $measure
-  size_branch $branch $measure
+  size_branch $branch $measure $gate
   eval $measure
   set early [tcl::mathfunc::min {*}[lmap {scene offset} $offsets { expr {$offset - [dict get $aims $scene]} }]]
   if {$early > 3.0 && [llength [lindex $branch 0]]} {
@@ -369,7 +377,7 @@ proc trim_branch {branch iterms registers aims} {
     [$head findITerm Y] connect $net
     $input connect $net
     set longer [list [linsert $insts 0 $head] [linsert $nets 0 $net]]
-    size_branch $longer $measure
+    size_branch $longer $measure $gate
     eval $measure
     if {$miss < $before} {
       set branch $longer
@@ -378,16 +386,31 @@ proc trim_branch {branch iterms registers aims} {
       odb::dbInst_destroy $head
       odb::dbNet_destroy $net
       $input connect $tap
-      size_branch $branch $measure
+      size_branch $branch $measure $gate
     }
   }
   eval $measure
   list $branch [lmap cell [lindex $branch 0] { [$cell getMaster] getName }] $offsets $miss
 }
 
-# Each cell of a branch takes in turn the master that lowers the miss, in two passes.
-proc size_branch {branch measure} {
-  set masters {
+# The gate that a branch ends on, or "" for a macro pin.
+proc end_gate {iterms} {
+  set inst [[lindex $iterms 0] getInst]
+  if {[[$inst getMaster] isBlock]} { return "" }
+  return $inst
+}
+
+# Sizes and thresholds that a branch's gate may take. Below x2 the gate is too weak for the macro
+# pin, and the DC cells are left out as in the rest of the flow.
+set ::gate_masters {
+  ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+}
+
+# Each cell of a branch, and its gate, takes in turn the master that lowers the miss, in two
+# passes.
+proc size_branch {branch measure gate} {
+  set buffers {
     BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
     BUFx8_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
     BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
@@ -396,8 +419,9 @@ proc size_branch {branch measure} {
   upvar 1 miss miss
   foreach pass {1 2} {
     set start $miss
-    foreach cell [lindex $branch 0] {
+    foreach cell [concat [lindex $branch 0] $gate] {
       set kept [[$cell getMaster] getName]
+      set masters [expr {$cell eq $gate ? $::gate_masters : $buffers}]
       foreach master $masters {
         if {$master eq $kept} continue
         $cell swapMaster [[ord::get_db] findMaster $master]
