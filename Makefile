@@ -123,13 +123,17 @@ $(eval $(call stage_reports,5_3_trim,extracted))
 # footprint, which leaves every place and wire as routed.
 $(eval $(call layout_stage,5_4_setup,5_3_trim.odb,))
 
+# Endpoints under the hold margin on the extracted wires take hold buffers, and only their nets
+# are routed again.
+$(eval $(call layout_stage,5_5_hold,5_4_setup.odb,))
+
 route: $(BUILD)/5_1_grt.odb $(BUILD)/reports/5_1_grt_func.txt $(BUILD)/reports/5_1_grt_shift.txt \
   $(BUILD)/5_2_drt.odb $(BUILD)/reports/5_2_drt_func.txt $(BUILD)/reports/5_2_drt_shift.txt \
   $(BUILD)/5_3_trim.odb $(BUILD)/reports/5_3_trim_func.txt $(BUILD)/reports/5_3_trim_shift.txt \
-  $(BUILD)/5_4_setup.odb
+  $(BUILD)/5_4_setup.odb $(BUILD)/5_5_hold.odb
 
 # FILL AND FINAL LAYOUT
-$(eval $(call layout_stage,6_1_fill,5_4_setup.odb,))
+$(eval $(call layout_stage,6_1_fill,5_5_hold.odb,))
 $(eval $(call stage_reports,6_1_fill,extracted))
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_1_fill.odb

@@ -1,4 +1,4 @@
-set from_stage 5_4_setup
+set from_stage 5_5_hold
 source flow/load.tcl
 
 # FILL
