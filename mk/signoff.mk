@@ -17,7 +17,7 @@ POWER_RUNS = workload halfload idle
 .PHONY: signoff signoff-run signoff-power $(addprefix signoff-power-,$(POWER_RUNS))
 .PHONY: check-scan check-four-state check-vt-share check-utilization check-power-ratios check-scripts-fail \
   check-final-equivalence equivalence-case check-equivalence-fails report-hold-buffers report-worst-paths \
-  report-macro-power check-macro-power-fails
+  report-macro-power check-macro-power-fails report-gate-enables check-gate-enables-fails
 
 # WHOLE RUN
 # Only SIGNOFF PASS passes. OPEN exits 0, but leaves misses on the pending list.
@@ -117,6 +117,33 @@ $(WORST)/%.rpt: $(BUILD)/6_1_fill.odb flow/worst_paths.tcl
 	  WORST_SPEF=$(WORST_SPEF)/$(call worst_word,$*,2).spef WORST_REPORT=$@) \
 	  || (tail -20 $(BUILD)/logs/worst_$*.log; exit 1)
 
+# MACRO CLOCK GATE ENABLES
+# Each gate's enable is timed in both modes at every corner, one corner a session, on sign-off's
+# extracted wires.
+GATE_RUNS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
+
+# gate_check DEF, SDC, SPEF, CORNER, REPORT
+gate_check = $(call run_layout_script,scripts/gate_enables.tcl,$(notdir $(basename $(5))),\
+  GATE_DEF=$(1) GATE_SDC=$(2) GATE_SPEF=$(3) GATE_CORNER=$(4) GATE_REPORT=$(5))
+
+$(WORST)/gates_%.rpt: GATE_SDC = constraints/$(call worst_word,$*,1).sdc
+$(WORST)/gates_%.rpt: GATE_CORNER = $(call worst_word,$*,2)
+$(WORST)/gates_%.rpt: $(FINAL_DEF) scripts/gate_enables.tcl flow/macro_clocks.tcl
+	@mkdir -p $(WORST)
+	@$(call gate_check,$(FINAL_DEF),$(GATE_SDC),$(WORST_SPEF)/$(GATE_CORNER).spef,$(GATE_CORNER),$@) || (cat $@; exit 1)
+
+report-gate-enables: $(addprefix $(WORST)/gates_,$(addsuffix .rpt,$(GATE_RUNS)))
+	@cat $^
+
+# A layout whose SRAM clock pin has no gate of its own must fail.
+check-gate-enables-fails:
+	@$(call gate_check,tests/cases/bad_clock_tree.def,tests/cases/bad_clock_tree.sdc,,SS,$(SCRIPT_CASES)/gates_bad.rpt); \
+	  status=$$?; cat $(SCRIPT_CASES)/gates_bad.rpt; \
+	  test $$status -eq 1 && grep -q "^FAIL no macro clock pin" $(SCRIPT_CASES)/gates_bad.rpt \
+	    && echo "gate_enables: failed on its bad input, as it must"
+
+check-scripts-fail: check-gate-enables-fails
+
 report-worst-paths: $(addprefix $(WORST)/,$(addsuffix .rpt,$(WORST_RUNS)))
 	@$(foreach run,$(WORST_RUNS),$(PYTHON) scripts/worst_paths.py $(WORST)/$(run).rpt \
 	  --check $(call worst_word,$(run),3) --title "$(subst _, ,$(run))" && echo &&) true
@@ -175,9 +202,9 @@ check-macro-power-fails:
 
 # SIGN-OFF
 # Every step runs, each with its own log, and the target fails at the end if one of them failed.
-SIGNOFF_STEPS = signoff-run signoff-power check-power-ratios check-routed-clock-tree check-scan check-four-state \
-  check-vt-share check-utilization check-final-equivalence report-hold-buffers \
-  report-worst-paths
+SIGNOFF_STEPS = signoff-run signoff-power check-power-ratios report-macro-power check-routed-clock-tree check-scan \
+  check-four-state check-vt-share check-utilization check-final-equivalence report-hold-buffers \
+  report-worst-paths report-gate-enables
 
 # signoff_step TARGET
 define signoff_step
