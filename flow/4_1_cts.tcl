@@ -25,6 +25,16 @@ dict for {inst pins} $detached {
   puts "clock pins taken off [$inst getName]: [lmap iterm [dict keys $pins] { [$iterm getMTerm] getName }]"
 }
 
+# CLOCK GATES
+# The logic's clock gates stand in the tree's insertion path, and the RVT gate that the RTL
+# names adds 35 to 45 ps at SS with a 40 ps edge at each level. Each takes the LVT cell of the
+# same size and footprint before the tree is built.
+foreach inst [$block getInsts] {
+  if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> size]} {
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+  }
+}
+
 # TREE
 # LVT buffers, whose edges are sharper and earlier than RVT's at SS, with the root buffer by the
 # clk pin. The tree's own skew stays within 40 ps, so that the SRAM offsets below fit inside the
