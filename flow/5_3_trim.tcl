@@ -13,8 +13,8 @@ unset_case_analysis [get_ports scan_en]
 # SRAM BRANCHES
 # The branches were sized on wires estimated from the placement, and routed they come out up
 # to 15 ps from that. Each branch whose offset on the extracted wires leaves the 30 to 40 ps
-# window is sized again on those wires, and may take one more buffer: a new size keeps the
-# extracted wire and changes only the drive and the pin loads on it.
+# window is sized again on those wires, buffers and gate: a new size keeps the extracted wire
+# and changes only the drive and the pin loads on it.
 set macro_offset 35.0
 set window {30.0 40.0}
 set macros {}
@@ -90,7 +90,7 @@ foreach round {1 2 3} {
       foreach cell [concat [lindex $branch 0] $gate] {
         $cell setDoNotTouch 0
       }
-      set branch [lindex [trim_branch $branch $iterms $registers $aims] 0]
+      set branch [lindex [trim_branch $branch $iterms $registers $aims 0] 0]
       set offsets [branch_offsets $iterms $registers $scenes]
       set cells [lindex $branch 0]
       if {[lindex [window_miss $offsets $window] 0] > 0.0 && [llength $cells] <= 1} {

@@ -276,12 +276,12 @@ proc try_branch {name tap iterms chain registers scenes aim} {
 }
 
 # Each macro is tried on nets of its own clock within reach, straight where one lies within
-# 40 um, or through a strong LVT buffer or chains of RVT buffers, and keeps the branch with the
-# best score, for the sizing that follows. RVT cells slow down more from the fast to the
-# slow corner than the LVT tree does, so a chain tapped higher in the tree holds its offset
-# better across the corners. The taps are the two nearest nets in each 25 ps band of arrival,
-# and a chain is left out where the delay that it had from the tap nearest in distance misses
-# the band by over 40 ps.
+# 40 um, or through a strong LVT buffer or chains of RVT buffers, and keeps the
+# branch with the best score, for the sizing that follows. RVT cells slow down more from the
+# fast to the slow corner than the LVT tree does, so a chain tapped higher in the tree holds its
+# offset better across the corners. The taps are the two nearest nets in each 25 ps band of
+# arrival, and a chain is left out where the delay that it had from the tap nearest in distance
+# misses the band by over 40 ps.
 proc search_branch {inst iterms net scenes aim reach} {
   set registers [launching_registers [[measured_pin [lindex $iterms 0]] getInst]]
   if {![llength $registers]} { error "no register launches into [$inst getName]" }
@@ -317,6 +317,11 @@ proc search_branch {inst iterms net scenes aim reach} {
     {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
     {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
   }
+  # A gate at the end is tried at two sizes and both thresholds, because it is a large part of
+  # the branch's delay and of how that delay follows the corner.
+  set gate [end_gate $iterms]
+  set gates [expr {$gate eq "" ? {{}} : {ICGx2_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_L}}]
+
   set name "[string map {/ _ . _} [$inst getName]]_clock"
   set best {}
   set seen {}
@@ -325,19 +330,24 @@ proc search_branch {inst iterms net scenes aim reach} {
     lassign $entry distance tap_arrival tap
     foreach chain $chains {
       if {![llength $chain] && $distance > 40.0} continue
-      if {[dict exists $seen $chain]} {
-        set delay [lindex [lsort -real -index 0 [lmap sample [dict get $seen $chain] {
-          list [expr {abs([lindex $sample 0] - $distance)}] [lindex $sample 1]
-        }]] 0 1]
-        if {abs($tap_arrival + $delay - $target) > 40.0} continue
+      foreach master $gates {
+        set key [list $chain $master]
+        if {[dict exists $seen $key]} {
+          set delay [lindex [lsort -real -index 0 [lmap sample [dict get $seen $key] {
+            list [expr {abs([lindex $sample 0] - $distance)}] [lindex $sample 1]
+          }]] 0 1]
+          if {abs($tap_arrival + $delay - $target) > 40.0} continue
+        }
+        if {$gate ne ""} { $gate swapMaster [[ord::get_db] findMaster $master] }
+        lassign [try_branch $name $tap $iterms $chain $registers $scenes $aim] score offsets arrival
+        incr trials
+        dict lappend seen $key [list $distance [expr {$arrival - $tap_arrival}]]
+        if {![llength $best] || $score < [lindex $best 0]} { set best [list $score $tap $chain $offsets $master] }
       }
-      lassign [try_branch $name $tap $iterms $chain $registers $scenes $aim] score offsets arrival
-      incr trials
-      dict lappend seen $chain [list $distance [expr {$arrival - $tap_arrival}]]
-      if {![llength $best] || $score < [lindex $best 0]} { set best [list $score $tap $chain $offsets] }
     }
   }
-  lassign $best score tap chain offsets
+  lassign $best score tap chain offsets master
+  if {$gate ne ""} { $gate swapMaster [[ord::get_db] findMaster $master] }
   set miss [tcl::mathfunc::max {*}[lmap {scene offset} $offsets { expr {abs($offset - $aim)} }]]
   puts "[$inst getName]: $trials branches tried on [llength $taps] taps"
   list $tap $chain $registers $offsets $miss
@@ -348,9 +358,10 @@ proc search_branch {inst iterms net scenes aim reach} {
 # and offset, while that gains. An RVT gate slows more from FF to SS than an LVT one, so the
 # gate's threshold moves the offsets at the corners apart or together. Where
 # the macro is still over 3 ps early at every scene, a buffer is put at the head of the branch
-# and all are sized again, and it stays if that gains. It returns the branch, its cells'
-# masters, the offsets and the miss.
-proc trim_branch {branch iterms registers aims} {
+# and all are sized again, and it stays if that gains. That is left out on a routed design
+# (head 0), where the new buffer's wires come out up to 6 ps longer than estimated. It returns
+# the branch, its cells' masters, the offsets and the miss.
+proc trim_branch {branch iterms registers aims {head 1}} {
   set scenes [dict keys $aims]
   set measure {
     set offsets [branch_offsets $iterms $registers $scenes]
@@ -361,7 +372,7 @@ proc trim_branch {branch iterms registers aims} {
   size_branch $branch $measure $gate
   eval $measure
   set early [tcl::mathfunc::min {*}[lmap {scene offset} $offsets { expr {$offset - [dict get $aims $scene]} }]]
-  if {$early > 3.0 && [llength [lindex $branch 0]]} {
+  if {$head && $early > 3.0 && [llength [lindex $branch 0]]} {
     set before $miss
     lassign $branch insts nets
     set first [lindex $insts 0]
