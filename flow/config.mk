@@ -30,7 +30,11 @@ SITE = asap7sc7p5t
 TAP_CELL = TAPCELL_ASAP7_75t_R
 
 # SYNTHESIS
-SYNTH_EFFORT = high
+# At high effort the synthesis tool also builds at medium effort and keeps whichever its
+# estimate rates better. With the SRAM clock gates that was the medium build, by 0.1%, with 4%
+# more cells, and its denser rows gave the clock tree 19 ps more insertion and a worse static
+# drop. Max effort builds at all three and kept its own build, 70,347 cells.
+SYNTH_EFFORT = max
 SYNTH_SDC = constraints/func.sdc
 
 # FLOORPLAN, MACROS, PINS AND GRID: see flow/floorplan.toml
