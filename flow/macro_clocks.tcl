@@ -260,9 +260,10 @@ proc branch_offsets {iterms registers scenes} {
 }
 
 # One trial branch: its score, its offsets, and the macro's arrival at the slow scene. Sizing
-# moves a branch's offsets together by a few ps but hardly changes their spread over the
-# scenes, so the score is the larger of half that spread and the distance of their middle from
-# the aim, less the 5 ps that sizing can make up.
+# moves a branch's offsets together but hardly changes their spread over the scenes, so the
+# score is the larger of half that spread and the distance of their middle from the aim, less
+# 2 ps. The gate's sizes lie up to 23 ps apart, so sizing cannot be relied on to move a branch
+# by the few ps that routing shifts it.
 proc try_branch {name tap iterms chain registers scenes aim} {
   set branch [build_branch $name $tap $iterms $chain]
   estimate_parasitics -placement
@@ -271,7 +272,7 @@ proc try_branch {name tap iterms chain registers scenes aim} {
   remove_branch $branch $iterms
   set low [tcl::mathfunc::min {*}[dict values $offsets]]
   set high [tcl::mathfunc::max {*}[dict values $offsets]]
-  set score [expr {max(($high - $low) / 2.0, abs(($high + $low) / 2.0 - $aim) - 5.0)}]
+  set score [expr {max(($high - $low) / 2.0, abs(($high + $low) / 2.0 - $aim) - 2.0)}]
   list $score $offsets $arrival
 }
 
@@ -320,7 +321,7 @@ proc search_branch {inst iterms net scenes aim reach} {
   # A gate at the end is tried at two sizes and both thresholds, because it is a large part of
   # the branch's delay and of how that delay follows the corner.
   set gate [end_gate $iterms]
-  set gates [expr {$gate eq "" ? {{}} : {ICGx2_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_L}}]
+  set gates [expr {$gate eq "" ? {{}} : {ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_L}}]
 
   set name "[string map {/ _ . _} [$inst getName]]_clock"
   set best {}
@@ -411,11 +412,12 @@ proc end_gate {iterms} {
   return $inst
 }
 
-# Sizes and thresholds that a branch's gate may take. Below x2 the gate is too weak for the macro
-# pin, and the DC cells are left out as in the rest of the flow.
+# Sizes and thresholds that a branch's gate may take. Below x3 the gate is too weak for the
+# macro pin: an x2 came 23 ps later than an x3 at SS, too far for any other size to make up, and
+# the DC cells are left out as in the rest of the flow.
 set ::gate_masters {
-  ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
-  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+  ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
 }
 
 # Each cell of a branch, and its gate, takes in turn the master that lowers the miss, in two
