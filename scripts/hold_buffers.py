@@ -125,7 +125,8 @@ def main():
         net = outputs.get(name)
         if net is None:
             fail(f"hold buffer {name} drives no net")
-        if net in ports:
+        # A bit of an output bus is named by its bus and index.
+        if net in ports or re.sub(r"\[\d+\]$", "", net) in ports:
             classes.add("output")
         for load, cell, pin in loads[net]:
             if cell.startswith(("BUF", "HB")) and load not in seen:
