@@ -192,3 +192,43 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 0
      - 0 judged deck markers (69 windows), LVS clean; drop 1.16% VDD, 1.49% VSS
      - 12,997 placed, 5,899 macros
+   * - `12_macro_clocks <12_macro_clocks.rst>`_ (73,009 cells), run 19 (first layout with the SRAM clock gates), SIGNOFF FAIL on record alone
+     - fill, final DEF and GDS
+     - +47.0
+     - 0
+     - +9.7
+     - 0
+     - 0 judged deck markers (69 windows), LVS clean; drop 1.96% VDD, 1.57% VSS
+     - 13,133 placed, 5,899 macros
+   * - `12_macro_clocks <12_macro_clocks.rst>`_ (73,009 cells), run 20 (branch search by spread, hold ECO), SIGNOFF FAIL on record alone
+     - fill, final DEF and GDS
+     - +50.3
+     - 0
+     - +12.8
+     - 0
+     - 0 judged deck markers (69 windows), LVS clean; drop 1.11% VDD, 1.55% VSS
+     - 13,257 placed, 5,899 macros
+   * - `12_macro_clocks <12_macro_clocks.rst>`_ (73,009 cells), run 21 (LVT clock gates), SIGNOFF FAIL on record alone
+     - fill, final DEF and GDS
+     - +50.8
+     - 0
+     - +12.8
+     - 0
+     - 0 judged deck markers (69 windows), LVS clean; drop 1.33% VDD, 1.55% VSS
+     - 13,233 placed, 5,899 macros
+   * - `12_macro_clocks <12_macro_clocks.rst>`_ (70,338 cells), run 22 (max synthesis effort; slack, power and drop only)
+     - fill, final DEF and GDS
+     - +46.7
+     - 0
+     - +12.6
+     - 0
+     - not run; drop 0.99% VDD, 1.07% VSS
+     - 12,999 placed, 5,899 macros
+   * - `12_macro_clocks <12_macro_clocks.rst>`_ (70,338 cells), run 23 (--record on run 22's layout), SIGNOFF PASS
+     - fill, final DEF and GDS
+     - +46.7
+     - 0
+     - +12.6
+     - 0
+     - 0 judged deck markers (69 windows), LVS clean; drop 0.99% VDD, 1.07% VSS
+     - 12,999 placed, 5,899 macros
