@@ -8,9 +8,9 @@ specification, and its function in the specification. The SoC works from the han
 alone (GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode), so everything below is
 taken from them or from the reports of the run that made them.
 
-The figures are from release 1.1: run 16, the whole sign-off run from an empty build folder in a
-clean checkout of commit 05f0a27, and run 17, the release run on the same layout (run record
-"Release 1.1"). The tables are written by ``scripts/integration_tables.py``
+The figures are from release 1.2: run 24, the whole sign-off run from an empty build folder in a
+clean checkout of commit 27ff683, and run 25, the release run on the same layout (run record
+"Release 1.2"). The tables are written by ``scripts/integration_tables.py``
 from that layout's abstract, final DEF, final netlist, routed clock-tree check, power runs and
 hand-off views (``make integration-tables``), and each names its run, as every figure in the text
 does.
@@ -121,15 +121,16 @@ The SoC connects to the M9 straps, and there are two ways to do it:
   net. This suits any orientation.
 
 The static drop is held to 2% per rail for the block and its feed together, because the drops of
-the two levels add. Sign-off run 16 gives the block 1.16% on VDD (8.1 mV) and 1.49% on VSS
-(10.4 mV) at the typical corner (0.7 V) with the full-load power, taking every M9 strap as an
-ideal supply along its whole length. The worst points are a bank SRAM's clock buffer near
-(76.6, 42.9) um on VDD and the profile register file's clock gate near (143.1, 89.1) um on VSS.
-That leaves the SoC 0.84% (5.9 mV) on VDD and 0.51% (3.6 mV) on VSS from
-its supply to the block's straps, and the drop along an M9 strap between the SoC's feed points
-counts against that share, since the block's figure assumed none. Each copy draws about 135 mA
-at full load (94.73 mW at 0.7 V, sign-off run 16), and four copies about 541 mA. These figures
-are estimates, as set out under Typical-only SRAM views.
+the two levels add. Sign-off run 24 gives the block 0.99% on VDD (7.0 mV) and 1.07% on VSS
+(7.5 mV) at the typical corner (0.7 V) with the full-load power, taking every M9 strap as an
+ideal supply along its whole length. The worst points are a clock buffer near (77.0, 22.4) um on
+VDD and a register beside the profile register file near (143.0, 64.8) um on VSS. That leaves
+the SoC 1.01% (7.0 mV) on VDD and 0.93% (6.5 mV) on VSS from its supply to the block's straps,
+and the drop along an M9 strap between the SoC's feed points counts against that share, since
+the block's figure assumed none. Each copy draws about 103 mA at full load (72.10 mW at 0.7 V,
+sign-off run 24), and four copies about 412 mA. At idle a copy draws about 51 mA (35.73 mW), and
+four about 204 mA, of which the sign-off allowance for the SRAMs is 194 mA. These figures are
+estimates, as set out under Typical-only SRAM views.
 
 Clock
 -----
@@ -145,8 +146,8 @@ macros' input hold, so the skew over all pins is wider than that over the regist
 For balancing, the SoC's tree should deliver the clock to each copy's ``clk`` pin earlier than
 to the front-end and controller registers that exchange data with it, by the block's mean
 insertion delay at the corner it balances at. The port budgets are counted from the mean over
-the registers alone, which sign-off run 16 puts at 255.8 ps at SS, 188.1 ps at TT and 150.7 ps at
-FF. The 282 port registers lie within 19.9 ps of that mean at SS (sign-off run 16, port skew,
+the registers alone, which sign-off run 24 puts at 246.8 ps at SS, 181.5 ps at TT and 145.6 ps at
+FF. The 282 port registers lie within 17.4 ps of that mean at SS (sign-off run 24, port skew,
 limit 50 ps). Because the insertion delay scales with the corner, a tree balanced at one corner
 keeps a residue at the others, which the SoC's own timing must cover. The copies exchange no
 data, so the skew between their clock pins matters only through the neighbours.
@@ -261,23 +262,26 @@ its groups.
 Each scan flop passes on its inverted output (QN), so a chain with an odd number of flops and
 inverters hands the tester the complement of the bits shifted in, as the last column shows. The
 project's scan check shifted a pattern through all 16 chains of the same netlist in simulation
-and passed (scan check of run 16).
+and passed (scan check of run 24).
 
 Power
 -----
 
-Standard-cell power is held down by fine-grained clock gating. At idle the lane, canceller,
-combiner and peak picker stop and every SRAM is disabled. The sign-off power check takes each
-bench run's activity on the final netlist at the typical corner:
+Standard-cell power is held down by fine-grained clock gating, and each SRAM clock pin has a
+gate of its own that passes only the edges on which the SRAM is accessed (specification, Macro
+clocks). At idle the lane, canceller, combiner and peak picker stop, every SRAM is disabled and
+no SRAM clock pin toggles. The sign-off power check takes each bench run's activity on the final
+netlist at the typical corner:
 
 .. include:: integration_tables.rst
    :start-after: .. BEGIN power
    :end-before: .. END power
 
 The full load is the sustained workload, three occasions back to back. The half load is one
-occasion in two, and idle is configured with no occasion. In sign-off run 16 the standard cells
-fall to 52.0% of their full-load power at half load and 2.0% at idle, against targets of at most
-60% and 15%. The macro power barely follows the load, for the reasons given below.
+occasion in two, and idle is configured with no occasion. In sign-off run 24 the standard cells
+fall to 51.9% of their full-load power at half load and 1.7% at idle, against targets of at most
+60% and 15%. The macro column is almost all the sign-off allowance for the SRAMs, which does not
+follow the load (below).
 
 Typical-only SRAM views
 -----------------------
@@ -287,16 +291,18 @@ flow uses at every corner, and no layout. These figures rest on them and are est
 
 - Timing. The constraints derate the SRAMs' cell delays by 10% (0.90 early, 1.10 late) in place
   of the 5% used elsewhere. The SRAM read paths, the setup and hold at SRAM inputs, and the
-  30.5 to 39.5 ps by which the SRAM clock pins lead their launching registers (clock check of
-  run 16) rest on the typical view. The worst setup and hold paths of sign-off run 16 (+46.6 ps
-  at SS, +10.1 ps at FF) run between registers, and the SRAM paths' own margins were not listed
+  30.6 to 38.4 ps by which the SRAM clock pins lead their launching registers (clock check of
+  run 24) rest on the typical view. The worst setup and hold paths of sign-off run 24 (+46.7 ps
+  at SS, +12.6 ps at FF) run between registers, and the SRAM paths' own margins were not listed
   apart. The block's port paths begin and end at registers, since every SRAM input comes from a
   register and every SRAM output goes straight into one (specification, Memories).
 - Power. The macro column is the 34 mW that the sign-off configuration adds for the macros
   (4 mW for each bank SRAM and 2 mW for the profile register file, the allowance of the
-  statement of work) plus the typical Liberty's own figures, which charge each bank SRAM about
-  2.8 mW even with its enable low (idle run of sign-off run 07, power by instance).
-- IR drop. The drops of 1.23% and 1.54% take the macros' currents from that same power, so
+  statement of work) plus the typical Liberty's own figures. With the clock gates those are
+  the macros' leakage, 0.129 mW each, and 2.69 pJ for each accessed cycle of a bank SRAM,
+  1.345 pJ on each clock edge (power tables of sign-off run 24, record "Macro power of release
+  1.2").
+- IR drop. The drops of 0.99% and 1.07% take the macros' currents from that same power, so
   they are estimates too.
 - Layout. The SRAM cells in the GDS are empty, so the SoC's DRC and LVS see no SRAM layout.
 
@@ -379,8 +385,8 @@ Note two limits of the plain files:
 - Sign-off's own session chose a different reference register on the layout of run 07, so
   the plain files' port slacks lay up to 6.6 ps from sign-off's (``m_axis_tvalid`` hold at SS)
   and mostly within 1.6 ps; this was not measured again on the released layouts. The open timer
-  alone reads the same files up to 7.6 ps away from the layout tool's session on the layout of
-  release 1.1 at SS, 5.2 ps at TT and 0.3 ps at FF (``make views`` of release run 16); on release
+  alone reads the same files up to 8.5 ps away from the layout tool's session on the layout of
+  release 1.2 at SS, 5.2 ps at TT and 3.6 ps at FF (``make views`` of release run 24); on release
   1.0's layout the largest was ``s_axis_tuser`` hold at SS, 13.4 ps.
 
 Model accuracy
