@@ -470,7 +470,7 @@ def document(runs, base, allowance, args):
         return table(labels, columns, build(runs), keyed(build(base)) if base else None, names) + [""]
 
     full = runs["full"]
-    lines = heading("Macro power", "=")
+    lines = heading(args.title, "=")
     lines += paragraph(
         f"The power runs are sign-off's power check on the final netlist, in mode {full['mode']} at corner "
         f"{full['corner']}, each with the activity of one bench run over its whole length at the "
@@ -556,6 +556,7 @@ def main():
     for load, label in LOADS:
         parser.add_argument(f"--base-{load}", help=f"output folder of the baseline's {label} power run")
     parser.add_argument("--name", default="run", help="name of the runs in a comparison")
+    parser.add_argument("--title", default="Macro power", help="title of the tables' document")
     parser.add_argument("--base-name", default="base", help="name of the baseline in a comparison")
     parser.add_argument("--limits", default="signoff/prach.limits.toml", help="limits with the macro allowances")
     parser.add_argument("--cases", default="tests/cases", help="folder of the bench runs' .info files")
