@@ -239,9 +239,10 @@ The reset is given in the interface specification (Reset), and in brief:
   the error flags and the occasion number, and sends no report for a discarded occasion.
 
 The block has no reset synchronizer. ``rst_n`` goes straight to registers with a 400 ps input
-budget, so the SoC must synchronize its reset to ``clk`` before the block. One synchronized
-reset can serve all four copies if its tree meets that budget at each. In scan shift ``rst_n``
-must be held high.
+budget, so the SoC must synchronize its reset to ``clk`` before the block. One synchronized reset
+can serve all four copies if its tree meets that budget at each. In scan shift ``rst_n`` must be
+held high. While reset is held, an SRAM is clocked at most on its first edge, to finish an access
+registered before it, and its clock pin is still after that (specification, Macro clocks).
 
 Scan
 ----
