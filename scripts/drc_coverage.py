@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
 import re
 import statistics
@@ -13,7 +14,6 @@ parser.add_argument("draws", nargs="+", type=Path, help="output folders of sign-
 parser.add_argument("--def", dest="def_file", type=Path, required=True, help="the layout's DEF, for its die")
 parser.add_argument("--grid", nargs=2, type=int, default=[23, 15], metavar=("COLUMNS", "ROWS"),
                     help="the windows that the deck samples from")
-parser.add_argument("--gds", default="build/prach/6_final.gds", help="the layout that every draw must have read")
 parser.add_argument("--min-coverage", type=float, default=90.0, help="percent of the windows")
 args = parser.parse_args()
 
@@ -84,7 +84,10 @@ for folder in args.draws:
         continue
     if check.get("status") != "pass":
         fail(f"{folder}: drc is {check.get('status')}")
-    layouts.add(report.get("inputs", {}).get(args.gds))
+    # Every draw keeps a copy of the DEF that it judged, also when it judged a build folder
+    # outside the project, whose GDS its report does not list.
+    copy = folder / "layout" / "final.def"
+    layouts.add(hashlib.sha256(copy.read_bytes()).hexdigest() if copy.is_file() else None)
     sampled = None
     for note in check.get("notes", []):
         found = re.match(r"the deck ran on (\d+) of the die's (\d+) windows", note)
@@ -112,8 +115,8 @@ for folder in args.draws:
     print(f"{folder.name}: drc {check.get('status')}, {len(windows)} windows, "
           f"{len(covered) - before} not drawn before")
 
-if None in layouts or len(layouts) != 1:
-    fail(f"the draws did not all read one layout {args.gds}")
+if layouts != {hashlib.sha256(args.def_file.read_bytes()).hexdigest()}:
+    fail(f"the draws did not all judge the layout of {args.def_file}")
 
 # COVERAGE
 every = {(column, row) for column in range(columns) for row in range(rows)}
