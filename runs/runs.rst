@@ -232,3 +232,11 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 0
      - 0 judged deck markers (69 windows), LVS clean; drop 0.99% VDD, 1.07% VSS
      - 12,999 placed, 5,899 macros
+   * - `13_release_1_2 <13_release_1_2.rst>`_ (70,338 cells), runs 24 (make signoff from an empty build folder) and 25 (--release), SIGNOFF PASS
+     - fill, final DEF and GDS
+     - +46.7
+     - 0
+     - +12.6
+     - 0
+     - 0 judged deck markers (69 windows), LVS clean; drop 0.99% VDD, 1.07% VSS
+     - 12,999 placed, 5,899 macros
