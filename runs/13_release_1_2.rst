@@ -33,9 +33,8 @@ output port ``scan_out[10]``, which the script did not take for a port because i
 and not the bus, so it found that buffer feeding no pin. The script was mended in commit
 4b61a42, which changes no input of the layout, and on the same netlist it then reports 2,068
 hold buffers (161.5 um2): 636 on scan hops, 1,333 functional, 95 into the SRAMs, one at an
-output and three shared. Release 1.1 had 1,177, 454 of them on scan hops. The others of the 941
-that the hold ECO added were all that lifted hold at FF from 10.0 to 13.1 ps by the flow's
-reading.
+output and three shared. Release 1.1 had 1,177, 454 of them on scan hops. The hold ECO added 941
+of them, which lifted hold at FF from 10.0 to 13.1 ps by the flow's reading.
 
 The figures equal those of run 22 and run 23 in the record "SRAM macro clock gates": the final
 DEF, the netlist and the synthesized netlist of the release build are those of run 22's layout,
