@@ -133,15 +133,15 @@ class Case:
             self.detector.reset(delivered)
             self.resets += 1
 
-    def write(self, directory=CASES):
+    def write(self, directory=CASES, banner=BANNER):
         directory.mkdir(parents=True, exist_ok=True)
         output = self.detector.finish()
-        lines = [BANNER] + [input_line(item) for item in self.items] + [END_LINE]
+        lines = [banner] + [input_line(item) for item in self.items] + [END_LINE]
         (directory / f"{self.name}.in.hex").write_text("\n".join(lines) + "\n")
         # A closing line carries its occasion's processing time in bits 95:80.
         cycles = iter(processing_cycles(occasion.config, occasion.outcome)
                       for occasion in self.detector.occasions if occasion.beats)
-        lines = [BANNER] + [f"{next(cycles) if last else 0:04x}" + output_line(data, last)
+        lines = [banner] + [f"{next(cycles) if last else 0:04x}" + output_line(data, last)
                             for data, last in output] + ["0000" + END_LINE]
         (directory / f"{self.name}.out.hex").write_text("\n".join(lines) + "\n")
 
@@ -149,7 +149,7 @@ class Case:
                    if isinstance(item, Control) and item.sink != SINK_KEEP]
         starts_with_sink = isinstance(self.items[0], Control) and self.items[0].sink != SINK_KEEP
         first_sink = changes.pop(0) if starts_with_sink else SINK_READY
-        info = [BANNER,
+        info = [banner,
                 f"case = {self.name}",
                 f"input_lines = {len(self.items)}",
                 f"report_beats = {len(output)}",

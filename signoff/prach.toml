@@ -41,3 +41,10 @@ reason = "the scan flops are swapped in after the floorplan and the chains are s
 what = "constant_output"
 names = ["m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]"]
 reason = "bits 31:28 of a report beat are 0 in both beat formats (interface specification, Reports)"
+
+# Cases beyond the locked bench's list, written by python3 -m model.extra_cases into
+# tests/extra and played by the same testbench. They count for coverage and mutants only.
+[[extra_bench]]
+top = "prach_tb"
+files = ["tb/prach_tb.sv"]
+plusargs = ["+test=../extra/peak_list_order"]
