@@ -47,4 +47,6 @@ reason = "bits 31:28 of a report beat are 0 in both beat formats (interface spec
 [[extra_bench]]
 top = "prach_tb"
 files = ["tb/prach_tb.sv"]
-plusargs = ["+test=../extra/peak_list_order"]
+plusargs = ["+test=../extra/peak_list_order", "+test=../extra/peak_stall_handover",
+            "+test=../extra/reference_root_inverse", "+test=../extra/reference_gain_ties",
+            "+test=../extra/combiner_parked_word"]
