@@ -2,7 +2,7 @@ CI_LOGS = build/ci
 UNIT_BENCHES = $(patsubst tests/unit/run_%.sh,%,$(sort $(wildcard tests/unit/run_*.sh)))
 
 .PHONY: ci ci-model ci-function ci-early equivalence $(addprefix ci-unit-,$(UNIT_BENCHES)) \
-  check-memory-clocks-fails
+  check-memory-clocks-fails ci-mutant-proofs check-mutant-proofs-fails
 
 # PLACED NETLIST
 $(eval $(call stamp,3_5_netlist,$(BUILD)/3_3_dplace.odb flow/3_5_netlist.tcl $(LAYOUT_COMMON)))
@@ -49,6 +49,26 @@ check-memory-clocks-fails:
 
 check-scripts-fail: check-memory-clocks-fails
 
+# MUTANT PROOFS
+# Three survivors of the mutant draws are proved equal to the RTL. The bad case puts a change
+# that matters in each of their places, and each proof must then end with a counterexample.
+MUTANT_PROOF_CASES = build/mutants_bad
+
+ci-mutant-proofs:
+	sh tests/mutants/run_proofs.sh
+
+check-mutant-proofs-fails:
+	@mkdir -p $(MUTANT_PROOF_CASES)
+	@BUILD_DIR=$(MUTANT_PROOF_CASES) MUTANT_PROOF_CASE=bad sh tests/mutants/run_proofs.sh \
+	  > $(MUTANT_PROOF_CASES)/run.txt 2>&1; status=$$?; cat $(MUTANT_PROOF_CASES)/run.txt; \
+	  if [ $$status -eq 0 ] && [ $$(grep -c "bad case: fails with a counterexample" $(MUTANT_PROOF_CASES)/run.txt) -eq 3 ]; then \
+	    echo "mutant proofs: failed on their bad inputs, as they must"; \
+	  else \
+	    echo "mutant proofs: did not fail on their bad inputs as they must"; exit 1; \
+	  fi
+
+check-scripts-fail: check-mutant-proofs-fails
+
 # The RTL is frozen, so coverage runs beside the mutants. The partial verdict is the best that
 # a run with --only can give, and anything else fails.
 CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
@@ -90,6 +110,7 @@ ci:
 	@mkdir -p $(CI_LOGS)
 	$(call ci_step,model,ci-model)
 	$(foreach bench,$(UNIT_BENCHES),$(call ci_step,unit-$(bench),ci-unit-$(bench))$(ci_newline))
+	$(call ci_step,mutant-proofs,ci-mutant-proofs)
 	$(call ci_step,own-checks-fail,check-scripts-fail)
 	$(call ci_step,function,ci-function)
 	$(call ci_step,flow,flow-ci)
