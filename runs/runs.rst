@@ -240,3 +240,7 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 0
      - 0 judged deck markers (69 windows), LVS clean; drop 0.99% VDD, 1.07% VSS
      - 12,999 placed, 5,899 macros
+
+Some sign-off runs built no layout. The power runs of release 1.1 are in "Macro power of release
+1.1", and runs 26 to 29, the mutant draws with seeds 1 to 3 and the default draw, in "Mutant
+survivors".
