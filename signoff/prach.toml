@@ -49,4 +49,5 @@ top = "prach_tb"
 files = ["tb/prach_tb.sv"]
 plusargs = ["+test=../extra/peak_list_order", "+test=../extra/peak_stall_handover",
             "+test=../extra/reference_root_inverse", "+test=../extra/reference_gain_ties",
-            "+test=../extra/combiner_parked_word"]
+            "+test=../extra/combiner_parked_word", "+test=../extra/ingest_config_reset",
+            "+test=../extra/cancel_second_gain_step"]
