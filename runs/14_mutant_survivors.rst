@@ -2,43 +2,48 @@ Mutant survivors
 ================
 
 Release 1.2's default mutant draw meets the sign-off bars on the locked bench (27 of 30 and 20
-of 20), and so did the draw with seed 1. We drew seeds 2 and 3 as well, on the RTL of release
-1.2, to see how far the bench reaches beyond those two draws. The draw with seed 3 caught only
-25 of 30 on the locked bench, one short of the bar. Since the locked bench's list of cases is
-fixed, the better tests went into a second list of model cases (the notes "Extra test cases"),
-which the same testbench plays and which sign-off counts for coverage and mutants but not at a
-release.
+of 20), and so did the draw with seed 1. We drew seeds 2 to 5 as well, on the RTL of release
+1.2, to see how far the bench reaches beyond those two draws. The draws with seeds 3 and 4
+caught only 25 of 30 on the locked bench, one short of the bar. Since the locked bench's list of
+cases is fixed, the better tests went into a second list of model cases (the notes "Extra test
+cases"), which the same testbench plays and which sign-off counts for coverage and mutants but
+not at a release.
 
-Each survivor was traced in the RTL to what it changes. Where an input sequence could show it
-at the ports, a case was built from the reference model and run against the mutated design.
-Where none could, the reason is given below. Some of those reasons rest on a proof, the others on
-reasoning alone.
+Each survivor was traced in the RTL and the mutated netlist to what it changes. Where an input
+sequence could show it at the ports, a case was built from the reference model and run against
+the mutated design. Where none could, the reason is given below. Some of those reasons rest on a
+proof, most on reasoning alone.
 
 Runs
 ----
 
-Runs 26 to 29 are ``signoff run --only bench,coverage,mutants`` on commit 1b14c4d, one for each
-draw, with the five extra cases. The locked-bench figures are the runs' own "by the design's own
-bench alone" notes, and they match the earlier draws that had no extra cases.
+Runs 26 to 31 are ``signoff run --only bench,coverage,mutants`` on commit 5adc77f, one for each
+draw, with the seven extra cases. The locked-bench figures are the runs' own "by the design's
+own bench alone" notes, and they match the first draws, which had no extra cases.
 
-=========  ==========  ===============================  ===============================
-run        draw        locked bench, all / control      with the extra cases
-=========  ==========  ===============================  ===============================
-29         default     27 of 30, 20 of 20               27 of 30, 20 of 20
-26         seed 1      28 of 30, 16 of 20               29 of 30, 16 of 20
-27         seed 2      27 of 30, 15 of 20               28 of 30, 16 of 20
-28         seed 3      25 of 30 (bar 26), 17 of 20      28 of 30, 19 of 20
-=========  ==========  ===============================  ===============================
+=====  ==========  ================================  ======================
+run    draw        locked bench, all / control       with the extra cases
+=====  ==========  ================================  ======================
+26     default     27 of 30, 20 of 20                27 of 30, 20 of 20
+27     seed 1      28 of 30, 16 of 20                29 of 30, 16 of 20
+28     seed 2      27 of 30, 15 of 20                28 of 30, 16 of 20
+29     seed 3      25 of 30 (bar 26), 17 of 20       28 of 30, 19 of 20
+30     seed 4      25 of 30 (bar 26), 18 of 20       28 of 30, 18 of 20
+31     seed 5      27 of 30, 16 of 20                27 of 30, 16 of 20
+=====  ==========  ================================  ======================
 
-Line and branch coverage stays at 99.6% and 99.5% on the locked bench alone. Each run took 5
-to 6 minutes at six threads.
+Line and branch coverage stays at 99.6% and 99.5% on the locked bench alone. Each run took 5 to
+7 minutes at five threads, two side by side. In the first draw with seed 4, control mutant 97
+(the reference generator's lane gate held open) was a survivor. In run 30, sign-off's own
+analysis proved it equivalent within its time limit, and drew a replacement, which the bench
+caught.
 
 Survivors caught by new cases
 -----------------------------
 
-=====  =======  ==========================================  =============================
+=====  =======  ==========================================  ===========================
 draw   mutant   what it changes                             caught by
-=====  =======  ==========================================  =============================
+=====  =======  ==========================================  ===========================
 1      29       bit 4 of the power stored at the head of    ``peak_list_order``
                 the cancel list
 2      101      the peak picker starts the next root while  ``peak_stall_handover``
@@ -52,7 +57,13 @@ draw   mutant   what it changes                             caught by
 3      11       a parked profile word written back before   ``combiner_parked_word``
                 the peak picker has read the old one
 3      93, 96   a parked profile word lost                  ``combiner_parked_word``
-=====  =======  ==========================================  =============================
+4      17       bit 4 of Ncs lost in the first window's     ``ingest_config_reset``
+                bound, for Ncs 16 to 31
+4      29       a dropped configuration's error flag kept   ``ingest_config_reset``
+                through reset
+4      5        bit 1 of a partial product of the second    ``cancel_second_gain_step``
+                cancelled user's multiplier, antenna 0
+=====  =======  ==========================================  ===========================
 
 Mutant 101 is the one closest to a design fault. The locked case ``backpressure`` reaches the
 same state, a report stall at the end of a root's profile, and the mutant then starts the next
@@ -60,12 +71,17 @@ root early. There the held detection is far above both roots' thresholds and is 
 users cancelled, so no beat changes. In ``peak_stall_handover`` the held detection is the
 strongest user, so the mutant lists it under the wrong root.
 
-Mutants 20 and 8 change a result by one unit only at an exact rounding tie, which random scenes
-seldom reach. The case trims the model's samples so that the second user's gain estimate ends
-on a tie on every antenna.
+Mutants 20, 8 and 5 change a result by one unit only at an exact rounding tie, which random
+scenes seldom reach. Those cases trim the model's samples so that the second user's gain
+estimate ends on a tie. Mutant 17 needs a user late in the first window at an Ncs from 16 to 31;
+the locked cases use only Ncs 27 there, with no such user.
 
 Survivors that no case can catch
 --------------------------------
+
+Three are proved equal to the RTL in CI (the notes "Mutant proofs"). One changes only the
+profile macro's write clock, which the memory unit bench counts. For the others, the table gives
+the reason, worked out from the RTL and the mutated netlist.
 
 =======  =======  ============================================  ==================================
 draw     mutant   what it changes                               why no port can show it
@@ -79,46 +95,67 @@ default  16       the profile's registered write enable held    changes only the
                                                                 bench
 1        28       bit 3 cleared in the canceller's negative     proved equivalent
                   saturation comparison
-1        92       the third cancel mark's entries also loaded   reasoning: copies an entry pair
-                  at the first two marks                        that is already valid
-1        96       the held detection's reject flag cleared      reasoning: read only while the
-                  when a root starts                            held detection is valid, which
+1        92       the third cancel mark's entries also loaded   copies an entry pair that is
+                  at the first two marks                        already valid
+1        96       the held detection's reject flag cleared      read only while the held
+                  when a root starts                            detection is valid, which
                                                                 reloads it
-1        105      the sequencer's fourth read stage not reset   reasoning: a reset of 4 edges or
-                                                                more clears it from the third
+1        105      the sequencer's fourth read stage not reset   a reset of 4 edges or more
+                                                                clears it from the third
 1        107      the first reference user's operand            not seen at the canceller's
                   registers loaded on every enabled edge        sampling points in a lockstep
                                                                 simulation of 2,000,000 cycles
 2        23       bit 1 of the canceller's issue pair           a k-induction proof on a copy of
                   inverted on every edge                        the counter's lines (not kept)
-2        31       the canceller's gain load set by reset        reasoning: the start edge loads 0
-                                                                before any multiply samples
-2        110      bit 4 of the threshold multiply counter's     reasoning: the count takes other
-                  decrement inverted                            values but reaches 0 after
-                                                                exactly 16 edges
-2        90, 92,  a bank's read-pending flag set by reset or    reasoning: every consumer samples
-         107      held at 1                                     the read word three cycles after
-                                                                its request, when the flag is 1
-                                                                in both designs
-3        13       the same flag of another bank set by reset    reasoning: as for 90
-3        26       the third mark's second index written into    reasoning: only search 3 reads
-                  entry 1                                       the list after the third mark,
-                                                                and no mark follows it
-3        105      entry 5's index also loaded at the first two  reasoning: the entry is not valid
-                  marks                                         then, and the third mark loads it
+2        31       the canceller's gain load set by reset        the start edge loads 0 before
+                                                                any multiply samples
+2        110      bit 4 of the threshold multiply counter's     the count takes other values but
+                  decrement inverted                            reaches 0 after exactly 16 edges
+2, 3, 4  90, 92,  a bank's read-pending flag set by reset or    every consumer samples the read
+         107,     held at 1                                     word three cycles after its
+         13, 8                                                  request, when the flag is 1 in
+                                                                both designs
+3        26       the third mark's second index written into    only search 3 reads the list
+                  entry 1                                       after the third mark, and no
+                                                                mark follows it
+3        105      entry 5's index also loaded at the first two  the entry is not valid then, and
+                  marks                                         the third mark loads it
+4        100      entry 4's index compare true for every        entry 4 is valid only in search
+                  detection                                     3, whose list nothing reads
+4        18       the sequencer's control gate held open        its registers reload the values
+                                                                they hold while idle
+4        108      a bank's chip enable set by reset             the junk written is overwritten
+                                                                by the next full sample packet
+                                                                before that set is processed
+5        2        bit 1 of the sequencer FIFO's entry 7 held    entry 7 only holds slots of
+                  at 1                                          subcarriers 224 and above, which
+                                                                are zero, and 2 x 0 rounds to 0
+5        6        the sample write enable set by reset          one extra write to word 0 of set
+                                                                A, which the next packet's first
+                                                                beat overwrites
+5        12       bit 2 of a window bound lost where one word   no legal Ncs lets one profile
+                  crosses two bounds                            word cross two bounds (every
+                                                                legal Ncs stepped in a copy of
+                                                                the window map, not kept)
+5        91       the second user's imaginary sum accumulated   the cycle in which the gain is
+                  in the gain-scaling cycle                     scaled is always a first term
+5        101      the banks' cancel port read on every cycle    extra reads, never sampled
+5        108      the report port opened one edge early after   every source of a report beat is
+                  reset                                         cleared by then
+5        110      entry 4's index not loaded at the third mark  as for 100 of seed 4
 =======  =======  ============================================  ==================================
 
-The proofs of mutants 6, 11 and 28 are kept in the project (the notes "Mutant proofs") and run
-in CI on the current RTL. The lockstep simulation of mutant 107 and the proof of mutant 23 were
-scratch work outside the project and were not kept. The other reasons were worked out from the
-RTL and the mutated netlist and were not proved. For the read-pending mutants, a reset was also
-placed at 160 points of an occasion with cancel passes, against all four, and every run passed.
+The lockstep simulation of mutant 107, the proof of mutant 23 and the stepping of the window
+map for mutant 12 were scratch work outside the project and were not kept. For the read-pending
+mutants, a reset was placed at 160 points of an occasion with cancel passes, against all four of
+seeds 2 and 3, and every run passed. A scratch case with ten occasions and six resets passed
+against mutants 8, 18, 97 and 108 of seed 4 and 2 and 108 of seed 5 as well as against the design.
 
 What is open
 ------------
 
-- On the locked bench alone, the draw with seed 3 misses the "all" bar (25 of 30 against 26).
-  The release counts the default draw, which meets both bars.
-- Eleven survivors rest on reasoning alone, mutant 107 of seed 1 on simulation, and mutant 23
-  of seed 2 on a proof that was not kept.
-- No other seeds were drawn.
+- On the locked bench alone, the draws with seeds 3 and 4 miss the "all" bar (25 of 30 against
+  26). The release counts the default draw, which meets both bars.
+- Twenty-one survivors rest on reasoning alone, one on a simulation and two on scratch checks
+  that were not kept.
+- No seeds beyond 5 were drawn.

@@ -242,5 +242,5 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 12,999 placed, 5,899 macros
 
 Some sign-off runs built no layout. The power runs of release 1.1 are in "Macro power of release
-1.1", and runs 26 to 29, the mutant draws with seeds 1 to 3 and the default draw, in "Mutant
+1.1", and runs 26 to 31, the default mutant draw and the draws with seeds 1 to 5, in "Mutant
 survivors".
