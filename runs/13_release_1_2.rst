@@ -220,6 +220,49 @@ file, whose layouts are empty, and the other eight by 12 to 37%. The release 1.1
 reach 296 windows on this layout.
 
 
+Further DRC draws
+-----------------
+
+After the release, we went on drawing on the same layout, from the release build folder of commit
+27ff683 with ``-D build=FOLDER``. Seeds 80 to 220 were each watched until the deck had cut its
+windows, about two minutes in, and stopped. The 23 seeds whose windows added at least one to the
+tally then ran whole, four threads each and two or three side by side; seeds that would have
+added nothing, or only windows that an earlier seed already brought, were not run and are not
+counted. Every draw was clean:
+
+.. code-block:: text
+
+   seed_81: drc pass, 69 windows, 1 not drawn before
+   seed_85: drc pass, 69 windows, 1 not drawn before
+   seed_87: drc pass, 69 windows, 1 not drawn before
+   seed_98: drc pass, 69 windows, 1 not drawn before
+   seed_101: drc pass, 69 windows, 1 not drawn before
+   seed_102: drc pass, 69 windows, 1 not drawn before
+   seed_113: drc pass, 69 windows, 1 not drawn before
+   seed_122: drc pass, 69 windows, 3 not drawn before
+   seed_124: drc pass, 69 windows, 1 not drawn before
+   seed_130: drc pass, 69 windows, 1 not drawn before
+   seed_131: drc pass, 69 windows, 1 not drawn before
+   seed_133: drc pass, 69 windows, 1 not drawn before
+   seed_134: drc pass, 69 windows, 2 not drawn before
+   seed_135: drc pass, 69 windows, 1 not drawn before
+   seed_136: drc pass, 69 windows, 3 not drawn before
+   seed_147: drc pass, 69 windows, 1 not drawn before
+   seed_148: drc pass, 69 windows, 1 not drawn before
+   seed_149: drc pass, 69 windows, 1 not drawn before
+   seed_158: drc pass, 69 windows, 1 not drawn before
+   seed_171: drc pass, 69 windows, 1 not drawn before
+   seed_175: drc pass, 69 windows, 1 not drawn before
+   seed_203: drc pass, 69 windows, 1 not drawn before
+   seed_217: drc pass, 69 windows, 1 not drawn before
+   coverage: 339 of 345 windows (98.3%) in 51 draws
+   never drawn (column, row from the south-west corner, 9.650 x 9.864 um): 0,12 10,0 10,3 10,12 10,13 10,14
+   drc coverage: PASS
+
+The 51 draws checked 339 of the 345 windows (98.3%). The six windows never drawn are covered 83
+to 100% by bank SRAMs (``u_set_a_0``, ``u_set_b_1`` and ``u_set_b_3``), whose layouts are empty
+in the kit, so the deck there sees only the routing and pins around them.
+
 CI
 --
 
@@ -241,7 +284,8 @@ Nothing is on a pending list, and run 25 found nothing open. Of release 1.2's ow
   figure, 35.73 mW, which holds the allowance.
 - Setup at SS holds release 1.1's margin by 0.1 ps only.
 - The DRC draws reach 90.1% of the windows (311 of 345), all clean; the 34 never drawn lie
-  mostly over the SRAMs, so a rule can still fail there unseen.
+  mostly over the SRAMs, so a rule can still fail there unseen. The further draws after the
+  release reach 98.3% (339 of 345), and the six windows left lie over bank SRAMs.
 - The hold ECO doubled the hold buffers, from 1,177 to 2,068 (161.5 um2), most of them on
   functional paths near the 11 ps margin.
 - The default mutant draw and the draw with seed 1 picked no mutant in the new gates' enables
