@@ -50,7 +50,7 @@ check-memory-clocks-fails:
 check-scripts-fail: check-memory-clocks-fails
 
 # MUTANT PROOFS
-# Three survivors of the mutant draws are proved equal to the RTL. The bad case puts a change
+# Six survivors of the mutant draws are proved equal to the RTL. The bad case puts a change
 # that matters in each of their places, and each proof must then end with a counterexample.
 MUTANT_PROOF_CASES = build/mutants_bad
 
@@ -61,7 +61,7 @@ check-mutant-proofs-fails:
 	@mkdir -p $(MUTANT_PROOF_CASES)
 	@BUILD_DIR=$(MUTANT_PROOF_CASES) MUTANT_PROOF_CASE=bad sh tests/mutants/run_proofs.sh \
 	  > $(MUTANT_PROOF_CASES)/run.txt 2>&1; status=$$?; cat $(MUTANT_PROOF_CASES)/run.txt; \
-	  if [ $$status -eq 0 ] && [ $$(grep -c "bad case: fails with a counterexample" $(MUTANT_PROOF_CASES)/run.txt) -eq 3 ]; then \
+	  if [ $$status -eq 0 ] && [ $$(grep -c "bad case: fails with a counterexample" $(MUTANT_PROOF_CASES)/run.txt) -eq 6 ]; then \
 	    echo "mutant proofs: failed on their bad inputs, as they must"; \
 	  else \
 	    echo "mutant proofs: did not fail on their bad inputs as they must"; exit 1; \

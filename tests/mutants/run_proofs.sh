@@ -53,12 +53,18 @@ if [ "$proof_case" = bad ]; then
   entry_pointer="(i == 14) ? 13 : i"
   product_bit=15
   saturation_mask="~20'sd32768"
-  report_task=bad
+  task=bad
+  window_select=boundary_low
+  count_bit=0
+  pair_mask="2'b11"
 else
   entry_pointer=i
   product_bit=7
   saturation_mask="~20'sd8"
-  report_task=proof
+  task=proof
+  window_select=crossed_twice
+  count_bit=4
+  pair_mask="2'b10"
 fi
 
 # REPORT FIFO, ENTRY 14 GATE ENABLE
@@ -71,7 +77,7 @@ if derive rtl/prach_report.sv "$build/report/report_ref.sv" --module report_ref 
      --line "$line" &&
    derive rtl/prach_report.sv "$build/report/report_mut.sv" --module report_mut --enables \
      --line "$line" --replace "$mutant"; then
-  prove report "$label" $report_task
+  prove report "$label" $task
 else
   echo "$label: RTL line not found exactly once"
   failed=1
@@ -113,6 +119,73 @@ if derive rtl/prach_canceller.sv "$build/saturation/saturation_ref.sv" \
   prove saturation "$label"
 else
   echo "$label: RTL line not found exactly once"
+  failed=1
+fi
+
+# WINDOW MAP, BIT 2 OF THE BOUND AFTER TWO CROSSINGS
+# Seed-5 draw mutant 12. The miter takes the legal Ncs values of the configuration, which the
+# ingest's check must accept and no other.
+label="window map bound bit 2"
+mkdir -p "$build/window"
+accepted=$(grep "ncs_legal = 1'b1" rtl/prach_ingest.sv | grep -o "7'd[0-9]*" | tr '\n' ' ')
+assumed=$(sed -n '/function automatic logic legal/,/endfunction/p' "$here/window_miter.sv" |
+  grep -o "7'd[0-9]*" | tr '\n' ' ')
+line="  assign bound_next = crossed_twice ? bound_after + {2'b0, span}"
+mutant="  assign bound_next = $window_select ? {bound_after[8:3], 1'b0, bound_after[1:0]} + {2'b0, span}"
+if [ -z "$accepted" ] || [ "$accepted" != "$assumed" ]; then
+  echo "$label: the ingest accepts other Ncs values than the miter's"
+  failed=1
+elif derive rtl/prach_window_map.sv "$build/window/window_ref.sv" --module window_ref \
+       --line "$line" &&
+     derive rtl/prach_window_map.sv "$build/window/window_mut.sv" --module window_mut \
+       --line "$line" --replace "$mutant"; then
+  prove window "$label" $task
+else
+  echo "$label: RTL line not found exactly once"
+  failed=1
+fi
+
+# THRESHOLD MULTIPLY COUNTER, BIT 4 OF THE DECREMENT
+# Seed-2 draw mutant 110. The proof takes the counter's block and the product block that reads
+# it, copied from the RTL, rather than the whole peak picker, whose start depends on state
+# that both copies would need to hold equal. Any other line of the picker may read the count
+# only as a compare with zero.
+label="multiply count bit 4"
+mkdir -p "$build/multiply"
+line="      multiply_count <= multiply_count - 5'd1;"
+mutant="      multiply_count <= (multiply_count - 5'd1) ^ 5'd$((1 << count_bit));"
+block="--block-inputs gated_clk,rst,start,scale,mean
+  --block-outputs multiply_count,product_high,product_low --block-locals partial"
+product="      product_high <= partial[24:1];"
+partial="  assign partial = {1'b0, product_high} + (product_low[0] ? {1'b0, mean} : 25'd0);"
+if derive rtl/prach_peak.sv "$build/multiply/multiply_ref.sv" --module multiply_ref \
+     --line "$line" --also "$product" --also "$partial" $block \
+     --confined multiply_count --allow "multiply_count == 5'd0" --allow "multiply_count != 5'd0" &&
+   derive rtl/prach_peak.sv "$build/multiply/multiply_mut.sv" --module multiply_mut \
+     --line "$line" --replace "$mutant" --also "$product" --also "$partial" $block; then
+  prove multiply "$label"
+else
+  echo "$label: RTL lines not found exactly once, or the count read elsewhere"
+  failed=1
+fi
+
+# CANCELLER ISSUE PAIR, BIT 1 OUT OF THE RESET BRANCH
+# Seed-2 draw mutant 23. The mutant inverts bit 1 of the value that the block's if (rst) gives
+# the pair when rst is low, so the copy is made from the whole block, which holds every
+# reader of the pair.
+label="canceller issue pair bit 1"
+mkdir -p "$build/pair"
+cp rtl/prach_pkg.sv "$build/pair/"
+anchor="        issue_pair <= issue_pair + 2'd1;"
+line="    if (rst) begin"
+block="--localparams --block-inputs unit_clk,rst,start --block-outputs issuing,step,issue_pair"
+if derive rtl/prach_canceller.sv "$build/pair/pair_ref.sv" --module pair_ref \
+     --within "$anchor" --line "$line" $block --confined issue_pair &&
+   derive rtl/prach_canceller.sv "$build/pair/pair_mut.sv" --module pair_mut \
+     --within "$anchor" --line "$line" $block --invert-else "issue_pair:$pair_mask"; then
+  prove pair "$label" $task
+else
+  echo "$label: RTL line not found exactly once in its block, or the pair read elsewhere"
   failed=1
 fi
 
