@@ -79,7 +79,7 @@ the locked cases use only Ncs 27 there, with no such user.
 Survivors that no case can catch
 --------------------------------
 
-Three are proved equal to the RTL in CI (the notes "Mutant proofs"). One changes only the
+Six are proved equal to the RTL in CI (the notes "Mutant proofs"). One changes only the
 profile macro's write clock, which the memory unit bench counts. For the others, the table gives
 the reason, worked out from the RTL and the mutated netlist.
 
@@ -105,12 +105,13 @@ default  16       the profile's registered write enable held    changes only the
 1        107      the first reference user's operand            not seen at the canceller's
                   registers loaded on every enabled edge        sampling points in a lockstep
                                                                 simulation of 2,000,000 cycles
-2        23       bit 1 of the canceller's issue pair           a k-induction proof on a copy of
-                  inverted on every edge                        the counter's lines (not kept)
+2        23       bit 1 of the canceller's issue pair           proved equivalent
+                  inverted on every edge
 2        31       the canceller's gain load set by reset        the start edge loads 0 before
                                                                 any multiply samples
-2        110      bit 4 of the threshold multiply counter's     the count takes other values but
-                  decrement inverted                            reaches 0 after exactly 16 edges
+2        110      bit 4 of the threshold multiply counter's     proved equivalent: the count
+                  decrement inverted                            takes other values but reaches 0
+                                                                after exactly 16 edges
 2, 3, 4  90, 92,  a bank's read-pending flag set by reset or    every consumer samples the read
          107,     held at 1                                     word three cycles after its
          13, 8                                                  request, when the flag is 1 in
@@ -133,10 +134,9 @@ default  16       the profile's registered write enable held    changes only the
 5        6        the sample write enable set by reset          one extra write to word 0 of set
                                                                 A, which the next packet's first
                                                                 beat overwrites
-5        12       bit 2 of a window bound lost where one word   no legal Ncs lets one profile
-                  crosses two bounds                            word cross two bounds (every
-                                                                legal Ncs stepped in a copy of
-                                                                the window map, not kept)
+5        12       bit 2 of a window bound lost where one word   proved equivalent: no legal Ncs
+                  crosses two bounds                            lets one profile word cross two
+                                                                bounds
 5        91       the second user's imaginary sum accumulated   the cycle in which the gain is
                   in the gain-scaling cycle                     scaled is always a first term
 5        101      the banks' cancel port read on every cycle    extra reads, never sampled
@@ -145,8 +145,9 @@ default  16       the profile's registered write enable held    changes only the
 5        110      entry 4's index not loaded at the third mark  as for 100 of seed 4
 =======  =======  ============================================  ==================================
 
-The lockstep simulation of mutant 107, the proof of mutant 23 and the stepping of the window
-map for mutant 12 were scratch work outside the project and were not kept. For the read-pending
+The lockstep simulation of mutant 107 was scratch work outside the project and was not kept.
+The proofs of mutants 23, 110 and 12 take a copy of the RTL lines that hold the mutant and its
+readers, or the whole window map with its Ncs held to the legal values on a restart. For the read-pending
 mutants, a reset was placed at 160 points of an occasion with cancel passes, against all four of
 seeds 2 and 3, and every run passed. A scratch case with ten occasions and six resets passed
 against mutants 8, 18, 97 and 108 of seed 4 and 2 and 108 of seed 5 as well as against the design.
@@ -156,6 +157,5 @@ What is open
 
 - On the locked bench alone, the draws with seeds 3 and 4 miss the "all" bar (25 of 30 against
   26). The release counts the default draw, which meets both bars.
-- Twenty-one survivors rest on reasoning alone, one on a simulation and two on scratch checks
-  that were not kept.
+- Twenty survivors rest on reasoning alone, and one on a simulation that was not kept.
 - No seeds beyond 5 were drawn.
