@@ -19,7 +19,8 @@ Runs
 
 Runs 26 to 31 are ``signoff run --only bench,coverage,mutants`` on commit 5adc77f, one for each
 draw, with the seven extra cases. The locked-bench figures are the runs' own "by the design's
-own bench alone" notes, and they match the first draws, which had no extra cases.
+own bench alone" notes. They match the first draws, which had no extra cases, except for seed
+4's control figure, which was 17 of 20 there (below).
 
 =====  ==========  ================================  ======================
 run    draw        locked bench, all / control       with the extra cases
