@@ -153,6 +153,14 @@ mutants, a reset was placed at 160 points of an occasion with cancel passes, aga
 seeds 2 and 3, and every run passed. A scratch case with ten occasions and six resets passed
 against mutants 8, 18, 97 and 108 of seed 4 and 2 and 108 of seed 5 as well as against the design.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 2b0cda3, with no HOME, passed all 11 steps in 11 minutes
+9 seconds. The new step, the six mutant proofs, took 16 s, and the own checks' bad cases, which
+now include the proofs' six counterexamples, took 133 s. The function step plays the seven extra
+cases in the default mutant draw and in coverage (197 s).
+
 What is open
 ------------
 
