@@ -23,8 +23,9 @@ $(addprefix ci-unit-,$(UNIT_BENCHES)): ci-unit-%:
 	sh tests/unit/run_$*.sh
 
 # The memory benches must fail on a copy of a wrapper whose macro clock gate is held open, one
-# gate at a time. The last copy holds the profile's registered write enable at 1, a mutant that
-# only the write clock's edges show, since the macro then writes its last word again.
+# gate at a time. The next copy holds the profile's registered write enable at 1, a mutant that
+# only the write clock's edges show, since the macro then writes its last word again. The last
+# sets a bank's registered chip enable in reset, which clocks the macro during reset.
 MEMORY_CASES = build/unit/memories_open
 RUN_MEMORY_BENCHES = sh tests/unit/run_memories.sh
 
@@ -46,6 +47,11 @@ check-memory-clocks-fails:
 	  > $(MEMORY_CASES)/write_enable/prach_pdp_ram.sv
 	$(call expect_failure,memory_write_enable_stuck,BUILD_DIR=$(MEMORY_CASES)/write_enable \
 	  PROFILE_WRAPPER=$(MEMORY_CASES)/write_enable/prach_pdp_ram.sv $(RUN_MEMORY_BENCHES),u_ram.wclk rose)
+	@mkdir -p $(MEMORY_CASES)/chip_enable_reset
+	sed "0,/chip_enable <= 1'b0;/s//chip_enable <= 1'b1;/" rtl/prach_sram_256x64.sv \
+	  > $(MEMORY_CASES)/chip_enable_reset/prach_sram_256x64.sv
+	$(call expect_failure,memory_chip_enable_reset,BUILD_DIR=$(MEMORY_CASES)/chip_enable_reset \
+	  BANK_WRAPPER=$(MEMORY_CASES)/chip_enable_reset/prach_sram_256x64.sv $(RUN_MEMORY_BENCHES),u_ram.clk rose)
 
 check-scripts-fail: check-memory-clocks-fails
 

@@ -80,8 +80,8 @@ the locked cases use only Ncs 27 there, with no such user.
 Survivors that no case can catch
 --------------------------------
 
-Six are proved equal to the RTL in CI (the notes "Mutant proofs"). One changes only the
-profile macro's write clock, which the memory unit bench counts. For the others, the table gives
+Six are proved equal to the RTL in CI (the notes "Mutant proofs"). Two change what a macro
+clock pin sees, which the memory unit benches count. For the others, the table gives
 the reason, worked out from the RTL and the mutated netlist.
 
 =======  =======  ============================================  ==================================
@@ -128,7 +128,8 @@ default  16       the profile's registered write enable held    changes only the
                                                                 they hold while idle
 4        108      a bank's chip enable set by reset             the junk written is overwritten
                                                                 by the next full sample packet
-                                                                before that set is processed
+                                                                before that set is processed;
+                                                                caught by the memory unit bench
 5        2        bit 1 of the sequencer FIFO's entry 7 held    entry 7 only holds slots of
                   at 1                                          subcarriers 224 and above, which
                                                                 are zero, and 2 x 0 rounds to 0
@@ -145,6 +146,13 @@ default  16       the profile's registered write enable held    changes only the
                   reset                                         cleared by then
 5        110      entry 4's index not loaded at the third mark  as for 100 of seed 4
 =======  =======  ============================================  ==================================
+
+Mutant 108 of seed 4 is the only survivor of these draws in the enable of an SRAM macro clock
+gate, release 1.2's change, besides the default draw's mutant 16. It sets a bank's registered
+chip enable by reset, so the gate clocks the macro during reset and writes a word that the next
+full sample packet overwrites before the set is processed. The bank wrapper's unit bench counts
+that edge: on a copy of the wrapper with the change, it fails with the macro clock rising in the
+second cycle of reset, and ``make check-memory-clocks-fails`` now shows it failing so in CI.
 
 The lockstep simulation of mutant 107 was scratch work outside the project and was not kept.
 The proofs of mutants 23, 110 and 12 take a copy of the RTL lines that hold the mutant and its
@@ -166,5 +174,5 @@ What is open
 
 - On the locked bench alone, the draws with seeds 3 and 4 miss the "all" bar (25 of 30 against
   26). The release counts the default draw, which meets both bars.
-- Twenty survivors rest on reasoning alone, and one on a simulation that was not kept.
+- Nineteen survivors rest on reasoning alone, and one on a simulation that was not kept.
 - No seeds beyond 5 were drawn.
