@@ -164,10 +164,11 @@ against mutants 8, 18, 97 and 108 of seed 4 and 2 and 108 of seed 5 as well as a
 CI
 --
 
-``.ci/run`` in a fresh clone of commit 2b0cda3, with no HOME, passed all 11 steps in 11 minutes
-9 seconds. The new step, the six mutant proofs, took 16 s, and the own checks' bad cases, which
-now include the proofs' six counterexamples, took 133 s. The function step plays the seven extra
-cases in the default mutant draw and in coverage (197 s).
+``.ci/run`` in a fresh clone of commit a4bcfd7, with no HOME, passed all 11 steps in 11 minutes
+52 seconds. The new step, the six mutant proofs, took 17 s, and the own checks' bad cases, which
+now include the proofs' six counterexamples and the bank wrapper with its chip enable set by
+reset, took 140 s. The function step plays the seven extra
+cases in the default mutant draw and in coverage (208 s).
 
 What is open
 ------------
