@@ -1,6 +1,9 @@
 DESIGN = prach
 BUILD = build/$(DESIGN)
 THREADS = 8
+
+# The layout is closed at the faster grade's period (ps) and judged at both.
+PERIOD = 833
 PYTHON = python3
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -13,7 +16,7 @@ $(BUILD)/design.mk: design.json flow/design.py
 	@mkdir -p $(BUILD)
 	$(PYTHON) flow/design.py design.json > $@
 
-export BUILD TOP THREADS PYTHON FLOW_HOME PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS
+export BUILD TOP THREADS PERIOD PYTHON FLOW_HOME PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS
 export DONT_USE_CELLS LAYOUT_DONT_USE SITE TAP_CELL SYNTH_EFFORT SYNTH_UNITS RTL_INCLUDES RTL_DEFINES
 export PLACE_DENSITY PLACE_SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS
 export SDC = $(SYNTH_SDC)
@@ -35,7 +38,7 @@ endef
 
 # SYNTHESIS
 SYNTH_UNITS = prach_ingest prach_banks prach_sequencer prach_refgen prach_lane prach_combiner prach_peak prach_canceller prach_report
-$(eval $(call stamp,1_synth,design.json $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk flow/config.mk,$(SYNTH_UNITS)))
+$(eval $(call stamp,1_synth,design.json $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk flow/config.mk,$(SYNTH_UNITS) PERIOD=$(PERIOD)))
 $(BUILD)/1_synth.v: $(BUILD)/stamps/1_synth
 	$(run_synth)
 
@@ -46,7 +49,7 @@ LAYOUT_COMMON = flow/load.tcl flow/config.mk tools/tools.mk $(SYNTH_SDC)
 
 # layout_stage STAGE, INPUT, EXTRA FILES
 define layout_stage
-$(call stamp,$(1),$(BUILD)/$(2) flow/$(1).tcl $(LAYOUT_COMMON) $(3))
+$(call stamp,$(1),$(BUILD)/$(2) flow/$(1).tcl $(LAYOUT_COMMON) $(3),PERIOD=$(PERIOD))
 $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
 	$$(call run_layout,$(1))
 endef
@@ -82,6 +85,16 @@ $(BUILD)/reports/$(1)_func.txt $(BUILD)/reports/$(1)_shift.txt: $(BUILD)/reports
 endef
 
 $(eval $(call stage_reports,4_1_cts,placement))
+
+# SETUP ENDPOINTS
+# Every endpoint under the slack (ps) at SS in functional mode, with its worst path's startpoint.
+ENDPOINT_SLACK = 0
+stage_wires = $(if $(filter 5_1_grt,$(1)),global_route,$(if $(filter 3_% 4_%,$(1)),placement,extracted))
+
+$(BUILD)/reports/%_endpoints.tsv: $(BUILD)/%.odb flow/endpoint_slacks.tcl constraints/func.sdc
+	$(call run_layout_script,flow/endpoint_slacks.tcl,$*_endpoints,REPORT_STAGE=$* \
+	  REPORT_WIRES=$(call stage_wires,$*) REPORT_SLACK=$(ENDPOINT_SLACK) REPORT_FILE=$@) \
+	  || (tail -20 $(BUILD)/logs/$*_endpoints.log; exit 1)
 
 # CLOCK TREE CHECK
 # Insertion and skew at every corner, and each SRAM's offset against its launching registers.
@@ -149,7 +162,6 @@ final: cts route $(BUILD)/6_final.def $(BUILD)/reports/6_1_fill_func.txt $(BUILD
 # GDS
 # The cells' layouts merge into the final DEF with the platform's layer map. The SRAM views
 # have no layout, so their cells stay empty.
-CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/merge_gds.py

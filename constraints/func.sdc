@@ -1,5 +1,7 @@
 # CLOCK
-create_clock -name clk -period 1000 [get_ports clk]
+# One layout serves two speed grades, 1.2 GHz (833 ps) and 1.0 GHz (1000 ps). The period comes
+# from the run's settings, so both grades read this file.
+create_clock -name clk -period $::env(PERIOD) [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 

@@ -240,6 +240,22 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 0
      - 0 judged deck markers (69 windows), LVS clean; drop 0.99% VDD, 1.07% VSS
      - 12,999 placed, 5,899 macros
+   * - `15_speed_grade_trial <15_speed_grade_trial.rst>`_ (68,306 cells), run 32 at 833 ps with SLVT cells allowed
+     - global route and repair
+     - +1.7
+     - 0
+     - +9.7
+     - 3 edges
+     - not routed
+     - 19,059 placed, 5,899 macros
+   * - `15_speed_grade_trial <15_speed_grade_trial.rst>`_ (68,306 cells), run 32 continued
+     - fill, final DEF and GDS
+     - +10.7
+     - 0
+     - +13.2
+     - 0
+     - 0 router violations; sign-off not yet run
+     - 19,059 placed, 5,899 macros
 
 Some sign-off runs built no layout. The power runs of release 1.1 are in "Macro power of release
 1.1", and runs 26 to 31, the default mutant draw and the draws with seeds 1 to 5, in "Mutant

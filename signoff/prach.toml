@@ -15,6 +15,7 @@ gds = "$build/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
