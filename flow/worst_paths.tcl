@@ -13,6 +13,9 @@ read_spef -corner $corner $::env(WORST_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# The layout tool's own timer settings that sign-off's timer lacks stand in a hook.
+run_hook worst_paths
+
 # PATHS
 set delay [dict get {setup max hold min} $::env(WORST_CHECK)]
 report_checks -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \

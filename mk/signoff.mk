@@ -19,13 +19,23 @@ POWER_RUNS = workload halfload idle
   check-final-equivalence equivalence-case check-equivalence-fails report-hold-buffers report-worst-paths \
   report-macro-power check-macro-power-fails report-gate-enables check-gate-enables-fails
 
+# SPEED GRADES
+# One layout is judged at two clocks, 1.0 GHz (signoff/prach.toml) and 1.2 GHz
+# (signoff/prach_1g2.toml). GRADE picks the configuration of the steps that depend on the
+# period, and GRADE_OUT its folder. The flow's own PERIOD stays as it is, so that no layout
+# stage is redone for a grade.
+GRADES = $(DESIGN) $(DESIGN)_1g2
+GRADE = $(DESIGN)
+GRADE_PERIOD = $(if $(filter %_1g2,$(GRADE)),833,1000)
+GRADE_OUT = $(if $(filter %_1g2,$(GRADE)),$(SIGNOFF_OUT)/1g2,$(SIGNOFF_OUT))
+
 # WHOLE RUN
 # Only SIGNOFF PASS passes. OPEN exits 0, but leaves misses on the pending list.
 signoff-run: $(SIGNOFF_INPUTS)
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN) > $(SIGNOFF_OUT)/$(DESIGN).txt 2>&1; \
-	  status=$$?; tail -n 40 $(SIGNOFF_OUT)/$(DESIGN).txt; \
-	  test $$status -eq 0 && tail -n 1 $(SIGNOFF_OUT)/$(DESIGN).txt | grep -q "^SIGNOFF PASS"
+	signoff run signoff/$(GRADE).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(GRADE) > $(SIGNOFF_OUT)/$(GRADE).txt 2>&1; \
+	  status=$$?; tail -n 40 $(SIGNOFF_OUT)/$(GRADE).txt; \
+	  test $$status -eq 0 && tail -n 1 $(SIGNOFF_OUT)/$(GRADE).txt | grep -q "^SIGNOFF PASS"
 
 # DRC DRAWS
 # The deck checks a fifth of the die's windows in each run. Further draws with other seeds, each
@@ -50,17 +60,17 @@ drc-draws: $(addprefix $(DRC_DRAWS)/seed_,$(DRC_SEEDS))
 
 # POWER RUNS
 $(addprefix signoff-power-,$(POWER_RUNS)): signoff-power-%: $(SIGNOFF_INPUTS)
-	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$(DESIGN).toml --only power -D workload=test=$* -j $(THREADS) --out $(SIGNOFF_OUT)/power_$* \
-	  > $(SIGNOFF_OUT)/power_$*.txt 2>&1; status=$$?; tail -n 15 $(SIGNOFF_OUT)/power_$*.txt; exit $$status
+	@mkdir -p $(GRADE_OUT)
+	signoff run signoff/$(GRADE).toml --only power -D workload=test=$* -j $(THREADS) --out $(GRADE_OUT)/power_$* \
+	  > $(GRADE_OUT)/power_$*.txt 2>&1; status=$$?; tail -n 15 $(GRADE_OUT)/power_$*.txt; exit $$status
 
 # The runs go one after another, because each simulates the whole netlist.
 signoff-power:
 	@status=0; for run in $(POWER_RUNS); do $(MAKE) --no-print-directory signoff-power-$$run || status=1; done; exit $$status
 
 check-power-ratios:
-	$(PYTHON) scripts/power_ratios.py --full $(SIGNOFF_OUT)/power_workload/report.json \
-	  --half $(SIGNOFF_OUT)/power_halfload/report.json --idle $(SIGNOFF_OUT)/power_idle/report.json
+	$(PYTHON) scripts/power_ratios.py --full $(GRADE_OUT)/power_workload/report.json \
+	  --half $(GRADE_OUT)/power_halfload/report.json --idle $(GRADE_OUT)/power_idle/report.json
 
 # Macro and standard-cell power at each load, with a check that every macro clock pin rises only
 # on the cycles where its port is accessed. MACRO_POWER_BASE names another sign-off folder whose
@@ -68,8 +78,8 @@ check-power-ratios:
 MACRO_POWER_BASE =
 
 report-macro-power:
-	$(PYTHON) scripts/macro_power.py --idle $(SIGNOFF_OUT)/power_idle --half $(SIGNOFF_OUT)/power_halfload \
-	  --full $(SIGNOFF_OUT)/power_workload --check-pulses --out $(SIGNOFF_OUT)/macro_power.rst \
+	$(PYTHON) scripts/macro_power.py --idle $(GRADE_OUT)/power_idle --half $(GRADE_OUT)/power_halfload \
+	  --full $(GRADE_OUT)/power_workload --check-pulses --out $(GRADE_OUT)/macro_power.rst \
 	  $(if $(MACRO_POWER_BASE),--base-idle $(MACRO_POWER_BASE)/power_idle \
 	  --base-half $(MACRO_POWER_BASE)/power_halfload --base-full $(MACRO_POWER_BASE)/power_workload)
 
@@ -107,14 +117,14 @@ report-hold-buffers: $(FINAL_NETLIST)
 
 # Ten worst setup paths at SS in functional mode and ten worst hold paths at FF in each mode,
 # on sign-off's own extraction of the final layout, each with its unit and what limits it.
-WORST = $(SIGNOFF_OUT)/worst
-WORST_SPEF = $(SIGNOFF_OUT)/$(DESIGN)/parasitics
+WORST = $(GRADE_OUT)/worst
+WORST_SPEF = $(SIGNOFF_OUT)/$(GRADE)/parasitics
 WORST_RUNS = func_SS_setup func_FF_hold shift_FF_hold
 worst_word = $(word $(2),$(subst _, ,$(1)))
 
 $(WORST)/%.rpt: $(BUILD)/6_1_fill.odb flow/worst_paths.tcl
 	@mkdir -p $(WORST)
-	@$(call run_layout_script,flow/worst_paths.tcl,worst_$*,WORST_MODE=$(call worst_word,$*,1) \
+	@$(call run_layout_script,flow/worst_paths.tcl,worst_$*,PERIOD=$(GRADE_PERIOD) WORST_MODE=$(call worst_word,$*,1) \
 	  WORST_CORNER=$(call worst_word,$*,2) WORST_CHECK=$(call worst_word,$*,3) \
 	  WORST_SPEF=$(WORST_SPEF)/$(call worst_word,$*,2).spef WORST_REPORT=$@) \
 	  || (tail -20 $(BUILD)/logs/worst_$*.log; exit 1)
@@ -126,7 +136,7 @@ GATE_RUNS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner
 
 # gate_check DEF, SDC, SPEF, CORNER, REPORT
 gate_check = $(call run_layout_script,scripts/gate_enables.tcl,$(notdir $(basename $(5))),\
-  GATE_DEF=$(1) GATE_SDC=$(2) GATE_SPEF=$(3) GATE_CORNER=$(4) GATE_REPORT=$(5))
+  PERIOD=$(GRADE_PERIOD) GATE_DEF=$(1) GATE_SDC=$(2) GATE_SPEF=$(3) GATE_CORNER=$(4) GATE_REPORT=$(5))
 
 $(WORST)/gates_%.rpt: GATE_SDC = constraints/$(call worst_word,$*,1).sdc
 $(WORST)/gates_%.rpt: GATE_CORNER = $(call worst_word,$*,2)
@@ -167,6 +177,7 @@ define expect_failure
 endef
 
 POWER_CASES = tests/cases/power
+THRESHOLD_CASES = $(POWER_CASES)/threshold
 
 # The power script passes on the good reports, and each bad case differs from them in one file.
 check-scripts-fail: check-clock-tree-fails check-equivalence-fails
@@ -183,6 +194,16 @@ check-scripts-fail: check-clock-tree-fails check-equivalence-fails
 	  --check hold --title short,^FAIL tests/cases/worst_paths_short.rpt holds 1 paths)
 	$(call expect_failure,drc_coverage,$(PYTHON) scripts/drc_coverage.py tests/cases/drc_draw_failed \
 	  --def tests/cases/utilization_square.def,^FAIL tests/cases/drc_draw_failed: drc is fail)
+	$(call expect_failure,endpoint_table,$(PYTHON) scripts/endpoint_table.py tests/cases/endpoints_short.tsv \
+	  --under 30,^FAIL tests/cases/endpoints_short.tsv reaches 0 ps)
+	$(PYTHON) scripts/threshold_power.py --run "cases:$(THRESHOLD_CASES)/good/idle:$(THRESHOLD_CASES)/good/halfload:$(THRESHOLD_CASES)/good/workload" \
+	  --out $(SCRIPT_CASES)/threshold_power.rst
+	$(call expect_failure,threshold_missing,$(PYTHON) scripts/threshold_power.py \
+	  --run "missing:$(THRESHOLD_CASES)/good/idle:$(THRESHOLD_CASES)/no_instances:$(THRESHOLD_CASES)/good/workload",^FAIL missing)
+	$(call expect_failure,threshold_leakage,$(PYTHON) scripts/threshold_power.py \
+	  --run "leakage:$(THRESHOLD_CASES)/good/idle:$(THRESHOLD_CASES)/good/halfload:$(THRESHOLD_CASES)/leakage_mismatch",^FAIL leakage)
+	$(call expect_failure,threshold_check,$(PYTHON) scripts/threshold_power.py \
+	  --run "failed:$(THRESHOLD_CASES)/good/idle:$(THRESHOLD_CASES)/good/halfload:$(THRESHOLD_CASES)/check_failed",power check ended fail)
 	$(call expect_failure,vt_share,$(PYTHON) scripts/vt_share.py tests/cases/vt_share_high.v,^FAIL the SLVT share)
 	$(call expect_failure,utilization,$(PYTHON) scripts/utilization.py tests/cases/utilization_square.def \
 	  --synth tests/cases/utilization_synth.v --lef $(SC_LEFS) $(MACRO_LEFS),^FAIL the outline is 1.0000:1)
@@ -204,22 +225,25 @@ check-macro-power-fails:
 
 # SIGN-OFF
 # Every step runs, each with its own log, and the target fails at the end if one of them failed.
-SIGNOFF_STEPS = signoff-run signoff-power check-power-ratios report-macro-power check-routed-clock-tree check-scan \
-  check-four-state check-vt-share check-utilization check-final-equivalence report-hold-buffers \
-  report-worst-paths report-gate-enables
+# The steps that depend on the period run once for each grade.
+GRADE_STEPS = signoff-run signoff-power check-power-ratios report-macro-power report-worst-paths report-gate-enables
+SIGNOFF_STEPS = check-routed-clock-tree check-scan check-four-state check-vt-share check-utilization \
+  check-final-equivalence report-hold-buffers
 
-# signoff_step TARGET
+# signoff_step TARGET, GRADE
 define signoff_step
-@if $(MAKE) --no-print-directory $(1) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then result=passed; else result=failed; fi; \
-  echo "$(1) $$result" >> $(SIGNOFF_LOGS)/steps.txt; \
-  echo "$(1): $$result, log in $(SIGNOFF_LOGS)/$(1).log"; \
-  if [ $$result = failed ]; then tail -n 20 $(SIGNOFF_LOGS)/$(1).log; fi
+@if $(MAKE) --no-print-directory $(1) $(if $(2),GRADE=$(2)) > $(SIGNOFF_LOGS)/$(1)$(if $(2),-$(2)).log 2>&1; \
+  then result=passed; else result=failed; fi; \
+  echo "$(1)$(if $(2),-$(2)) $$result" >> $(SIGNOFF_LOGS)/steps.txt; \
+  echo "$(1)$(if $(2),-$(2)): $$result, log in $(SIGNOFF_LOGS)/$(1)$(if $(2),-$(2)).log"; \
+  if [ $$result = failed ]; then tail -n 20 $(SIGNOFF_LOGS)/$(1)$(if $(2),-$(2)).log; fi
 
 endef
 
 signoff: $(SIGNOFF_INPUTS)
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
+	$(foreach grade,$(GRADES),$(foreach step,$(GRADE_STEPS),$(call signoff_step,$(step),$(grade))))
 	$(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,$(step)))
 	@awk '{ count[$$2]++ } END { printf "sign-off steps: %d passed, %d failed\n", count["passed"], count["failed"]; \
 	  exit (count["failed"] > 0) }' $(SIGNOFF_LOGS)/steps.txt
