@@ -28,6 +28,7 @@ GRADES = $(DESIGN) $(DESIGN)_1g2
 GRADE = $(DESIGN)
 GRADE_PERIOD = $(if $(filter %_1g2,$(GRADE)),833,1000)
 GRADE_OUT = $(if $(filter %_1g2,$(GRADE)),$(SIGNOFF_OUT)/1g2,$(SIGNOFF_OUT))
+GRADE_BENCH = $(if $(filter %_1g2,$(GRADE)), +period_ns=0.833)
 
 # WHOLE RUN
 # Only SIGNOFF PASS passes. OPEN exits 0, but leaves misses on the pending list.
@@ -61,7 +62,7 @@ drc-draws: $(addprefix $(DRC_DRAWS)/seed_,$(DRC_SEEDS))
 # POWER RUNS
 $(addprefix signoff-power-,$(POWER_RUNS)): signoff-power-%: $(SIGNOFF_INPUTS)
 	@mkdir -p $(GRADE_OUT)
-	signoff run signoff/$(GRADE).toml --only power -D workload=test=$* -j $(THREADS) --out $(GRADE_OUT)/power_$* \
+	signoff run signoff/$(GRADE).toml --only power -D 'workload=test=$*$(GRADE_BENCH)' -j $(THREADS) --out $(GRADE_OUT)/power_$* \
 	  > $(GRADE_OUT)/power_$*.txt 2>&1; status=$$?; tail -n 15 $(GRADE_OUT)/power_$*.txt; exit $$status
 
 # The runs go one after another, because each simulates the whole netlist.

@@ -5,9 +5,10 @@ design = "design.json"
 # constraints with the shorter period.
 
 # The power check takes one bench run's activity: the full load by default, and the half-load
-# and idle runs with -D workload=test=halfload or test=idle.
+# and idle runs with -D workload="test=halfload +period_ns=0.833" or test=idle. The bench runs its
+# clock at the grade's period.
 [vars]
-workload = "test=workload"
+workload = "test=workload +period_ns=0.833"
 build = "build/prach"            # -D build=FOLDER judges a layout built elsewhere
 
 [files]
