@@ -63,10 +63,13 @@ Row D4 comes from release 1.1's power runs and is fixed in release 1.2.
      - At FF a scan flop launching into an SRAM input misses the macro's 50 ps hold by 4 to 15 ps,
        and a later SRAM clock makes it worse.
      - high
-     - SRAM clock pins are tapped 30 to 40 ps before their launching registers.
-     - The clock-tree check (``make check-routed-clock-tree``) holds each SRAM clock pin 30 to
-       40 ps ahead of its launching registers at SS, TT and FF on the routed layout (30.9 to
-       40.0 ps in run 03), and sign-off's hold check at FF.
+     - SRAM clock pins are tapped about 35 ps before their launching registers. Release 2.0
+       holds the routed lead within 25 to 45 ps, because at 833 ps the writes into the macros
+       keep over 440 ps of setup at SS and hold into them at FF is met by the hold ECO
+       (specification, Clocking, reset and test).
+     - The clock-tree check (``make check-routed-clock-tree``) holds each SRAM clock pin 25 to
+       45 ps ahead of its launching registers at SS, TT and FF on the routed layout (30.9 to
+       40.0 ps in run 03, 28.9 to 43.2 ps in run 32), and sign-off's hold check at FF.
    * - R8
      - A 10 um channel between the two SRAMs of a pair, with halos on both sides, leaves no rows
        for the pair's muxes and registers.

@@ -717,6 +717,10 @@ and a scan hop needs no hold buffer. In scan shift ``scan_en`` is 1 and ``rst_n`
 and ``scan_en`` is timed at the shift clock, so it changes only at the shift rate.
 
 SRAM inputs come straight from registers, and SRAM outputs go straight into registers. The bank
-macros need 50 ps of hold at their inputs, which is met by clocking their clock pins 30 to 40 ps
+macros need 50 ps of hold at their inputs, which is met by clocking their clock pins about 35 ps
 earlier than the registers that launch into them, inside the 80 ps skew budget. The branch that
-sets this lead ends at each macro's own clock gate.
+sets this lead ends at each macro's own clock gate. The flow aims each lead at 35 ps and sizes
+a branch again where its routed lead leaves 30 to 40 ps. On the routed layout each lead must lie
+within 25 to 45 ps at every corner. At 833 ps the SRAM paths leave that much room: the writes
+into the macros keep over 440 ps of setup at SS, and the hold ECO meets hold into them at FF
+with fewer buffers than a 30 ps lead needed at 1.0 GHz (run 32).

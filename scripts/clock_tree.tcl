@@ -1,7 +1,7 @@
 # LIMITS (ps)
 set insertion_limit 350.0
 set skew_limit 80.0
-set offset_range {30.0 40.0}   ;# macro clock pin ahead of its launching registers
+set offset_range {25.0 45.0}   ;# macro clock pin ahead of its launching registers
 
 # LAYOUT AND LIBRARIES
 read_lef $::env(TECH_LEF)
