@@ -84,8 +84,10 @@ ci-function:
 	  > $(CI_LOGS)/function.txt 2>&1; status=$$?; cat $(CI_LOGS)/function.txt; \
 	  test $$status -eq 0 && tail -n 1 $(CI_LOGS)/function.txt | grep -q "^SIGNOFF PARTIAL"
 
+# The placed design's constraints and taps are judged at both grades.
 ci-early:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_3_dplace.def --out $(CI_LOGS)/early -j $(THREADS)
+	signoff run signoff/$(DESIGN)_1g2.toml --early $(BUILD)/3_3_dplace.def --out $(CI_LOGS)/early_1g2 -j $(THREADS)
 
 # ci_step NAME, TARGET, STEP THAT MUST HAVE PASSED
 define ci_step
