@@ -5,7 +5,8 @@ The plan was reviewed before any design work by working concrete cases through i
 found is listed below with its fix and the test or run that covers it. Rows D1 and D2 come from a
 second reading of the plan, after the specification had been written. Row D3 is a defect of
 release 1.0, found by a sweep of the reference model after release and fixed in release 1.1.
-Row D4 comes from release 1.1's power runs and is fixed in release 1.2.
+Row D4 comes from release 1.1's power runs and is fixed in release 1.2. Row S1 comes from the
+1.2 GHz speed grade of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +139,15 @@ Row D4 comes from release 1.1's power runs and is fixed in release 1.2.
      - Unit benches of both memory wrappers (each pin's edges against its access cycles, also in
        reset and shift, failing once on a gate held open); the power runs' count of each pin's
        edges against its access cycles; every locked bench case unchanged.
+   * - S1
+     - Release 1.2's layout timed at 833 ps fails 1,959 endpoints (worst -152.1 ps, in the IFFT
+       twiddle multipliers), and every port path keeps its 400 or 500 ps budget in a shorter
+       period (``m_axis_tready`` into the report FIFO at -125.4 ps).
+     - high
+     - The layout is closed at 833 ps and signed off at 833 and 1000 ps. Synthesis and repair
+       may take SLVT cells, within 25% of the cells. The trial tabled every path class first and
+       none needed an RTL change, so the schedule and every register's cycle stay as they were
+       (specification, Clocking, reset and test).
+     - Run 32's endpoint table by unit and path class; ``make signoff`` in both configurations;
+       the SLVT share script; the locked bench with every case unchanged, its power runs at both
+       periods.

@@ -3,9 +3,10 @@ Solwezi-PRACH specification
 
 Solwezi-PRACH detects PRACH preambles of the NR short format (139 subcarriers) received on eight
 antennas, and cancels each detected user before searching again, so that weaker users hidden
-behind strong ones are found too. It is one flat hard macro on ASAP7, clocked at 1.0 GHz, with
-nine SRAM macros. This document fixes the function and the numbers bit for bit. The ports,
-packets, reports and configuration fields are given in the interface specification.
+behind strong ones are found too. It is one flat hard macro on ASAP7 with nine SRAM macros,
+made in two speed grades of one layout, 1.2 GHz and 1.0 GHz. This document fixes the function
+and the numbers bit for bit. The ports, packets, reports and configuration fields are given in
+the interface specification.
 
 The reference model (``model/``) follows this document exactly, and the RTL is compared with it
 beat for beat.
@@ -654,8 +655,24 @@ bank read issued in cycle t returns its word in cycle t + 3.
 Clocking, reset and test
 ------------------------
 
-The block has one clock, ``clk``, at 1.0 GHz in functional mode and 100 MHz in scan shift. Both
-SRAM types are clocked by it, and no path needs a multicycle or false-path exception.
+The block has one clock, ``clk``, and is made in two speed grades on one layout: 1.2 GHz
+(833 ps) and 1.0 GHz in functional mode, and 100 MHz in scan shift for both. The layout is
+closed at 833 ps and signed off at both periods. The grades differ in nothing but the period:
+port budgets (400 ps on samples, 500 ps on reports), uncertainty, derates, clock tree limits
+and the schedule are the same, so an occasion takes 35,807 cycles at either grade and 29.8 us
+at 1.2 GHz. Both SRAM types are clocked by ``clk``, and no path needs a multicycle or
+false-path exception.
+
+=========  ===========  ============================  =====================
+grade      period (ps)  sign-off configuration        flow
+=========  ===========  ============================  =====================
+1.2 GHz    833          ``signoff/prach_1g2.toml``    closed at this period
+1.0 GHz    1000         ``signoff/prach.toml``        judged on that layout
+=========  ===========  ============================  =====================
+
+The faster grade is met by threshold choice and sizing. Synthesis and the layout's repairs may
+take SLVT cells beside RVT and LVT, within 25% of the cells. No register, stage or cycle was
+added for it (run record "Speed grade trial at 833 ps").
 
 Clock gates are the kit's integrated clock gate behind the ``prach_clock_gate`` wrapper, at most
 two levels deep: one per unit, and one per IFFT stage pair or multiplier pipeline below it. For

@@ -2,13 +2,14 @@
 # The README carries a small copy of the latest layout picture, reduced to a few colours.
 README_PICTURE_SOURCE ?= $(BUILD)/$(DESIGN)_routed.png
 
-.PHONY: doc-picture doc-picture-compare doc-picture-compare-1-1
+.PHONY: doc-picture doc-picture-compare doc-picture-compare-1-1 doc-picture-compare-1-2
 doc-picture: $(README_PICTURE_SOURCE)
 	convert $< -resize 800x -colors 48 PNG8:doc/$(DESIGN)_layout.png
 
 # An earlier release's picture, as its release notes committed it, beside the current one.
 RELEASE_1_0_PICTURE = 5fe3145
 RELEASE_1_1_PICTURE = ed95ba5
+RELEASE_1_2_PICTURE = ba493f3
 doc-picture-compare: doc/$(DESIGN)_layout.png
 	git show $(RELEASE_1_0_PICTURE):doc/$(DESIGN)_layout.png > $(BUILD)/$(DESIGN)_layout_1_0.png
 	convert $(BUILD)/$(DESIGN)_layout_1_0.png $< +append -colors 64 PNG8:runs/09_layout_1_0_and_1_1.png
@@ -16,6 +17,10 @@ doc-picture-compare: doc/$(DESIGN)_layout.png
 doc-picture-compare-1-1: doc/$(DESIGN)_layout.png
 	git show $(RELEASE_1_1_PICTURE):doc/$(DESIGN)_layout.png > $(BUILD)/$(DESIGN)_layout_1_1.png
 	convert $(BUILD)/$(DESIGN)_layout_1_1.png $< +append -colors 64 PNG8:runs/12_layout_1_1_and_1_2.png
+
+doc-picture-compare-1-2: doc/$(DESIGN)_layout.png
+	git show $(RELEASE_1_2_PICTURE):doc/$(DESIGN)_layout.png > $(BUILD)/$(DESIGN)_layout_1_2.png
+	convert $(BUILD)/$(DESIGN)_layout_1_2.png $< +append -colors 64 PNG8:runs/16_layout_1_2_and_2_0.png
 
 # INTEGRATION TABLES
 # The tables of the integration notes come from the abstract, the final DEF and netlist, the
