@@ -30,7 +30,8 @@ INTEGRATION_LEF = $(BUILD)/views/$(DESIGN).lef
 INTEGRATION_DEF = $(FINAL_DEF)
 INTEGRATION_NETLIST = $(FINAL_NETLIST)
 INTEGRATION_CLOCKS = $(BUILD)/reports/6_2_clock_tree.txt
-INTEGRATION_POWER = $(SIGNOFF_OUT)
+INTEGRATION_POWER = '1.2 GHz=$(SIGNOFF_OUT)/1g2' --power '1.0 GHz=$(SIGNOFF_OUT)' \
+  --drop '1.2 GHz=$(SIGNOFF_OUT)/$(DESIGN)_1g2/report.json' --drop '1.0 GHz=$(SIGNOFF_OUT)/$(DESIGN)/report.json'
 INTEGRATION_ACCURACY = $(BUILD)/views/$(DESIGN)_accuracy.txt
 INTEGRATION_ARRIVAL = $(BUILD)/views/$(DESIGN)_clock_arrival.txt
 INTEGRATION_RUN =
@@ -63,5 +64,9 @@ check-integration-tables-fails:
 	$(call expect_failure,integration_power,$(call integration_tables,$(INTEGRATION_CASES)/tiny.lef,\
 	  $(INTEGRATION_CASES)/tiny.def,$(INTEGRATION_CASES)/tiny.v,$(INTEGRATION_CASES)/clock_tree.txt,\
 	  $(INTEGRATION_CASES)/none,the tiny case,$(SCRIPT_CASES)/integration_power.rst),^FAIL idle: cannot read)
+	$(call expect_failure,integration_drop,$(call integration_tables,$(INTEGRATION_CASES)/tiny.lef,\
+	  $(INTEGRATION_CASES)/tiny.def,$(INTEGRATION_CASES)/tiny.v,$(INTEGRATION_CASES)/clock_tree.txt,\
+	  $(INTEGRATION_CASES) --drop 'grade=$(POWER_CASES)/full.json',the tiny case,\
+	  $(SCRIPT_CASES)/integration_drop.rst),^FAIL grade: the drop check did not pass)
 
 check-scripts-fail: check-integration-tables-fails

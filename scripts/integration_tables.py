@@ -477,21 +477,59 @@ def clock_table(args, clock):
     ])
 
 
-def power_table(args, power):
-    full = power["full load"]["total"] - power["full load"]["macros"]
+def power_table(args, grades):
     rows = []
-    for label, run in LOADS:
-        entry = power[label]
-        cells = entry["total"] - entry["macros"]
-        rows.append([label, f"``{entry['run']}``", f"{entry['mode']}, {entry['corner']}", f"{entry['total']:.2f}",
-                     f"{entry['macros']:.2f}", f"{cells:.2f}", f"{100 * cells / full:.1f}%" if full > 0 else "",
-                     f"{COPIES * entry['total']:.1f}"])
+    for grade, power in grades:
+        full = power["full load"]["total"] - power["full load"]["macros"]
+        for label, run in LOADS:
+            entry = power[label]
+            cells = entry["total"] - entry["macros"]
+            rows.append(([grade] if grade else []) + [
+                label, f"``{entry['run']}``", f"{entry['mode']}, {entry['corner']}", f"{entry['total']:.2f}",
+                f"{entry['macros']:.2f}", f"{cells:.2f}", f"{100 * cells / full:.1f}%" if full > 0 else "",
+                f"{COPIES * entry['total']:.1f}"])
+    folders = ", ".join(os.path.relpath(os.path.abspath(folder)) for folder in args.power_folders)
     return block("power", [
         f"Power of {args.run}, from the sign-off power check on the final netlist with each bench run's "
-        f"activity ({args.power}). Standard cells are the total less the macros, and their share is taken "
-        "against the standard cells at full load.",
-        table(["load", "bench run", "mode, corner", "total (mW)", "macros (mW)", "standard cells (mW)",
-                "share", f"{COPIES} copies (mW)"], rows),
+        f"activity ({folders}). Standard cells are the total less the macros, and their share is taken "
+        "against the standard cells at full load of the same grade.",
+        table((["grade"] if grades[0][0] else []) + ["load", "bench run", "mode, corner", "total (mW)", "macros (mW)",
+               "standard cells (mW)", "share", f"{COPIES} copies (mW)"], rows),
+    ])
+
+
+DROP_ITEM = re.compile(r"^([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (.+?) \(")
+
+
+def read_drop(name, path):
+    try:
+        report = json.load(open(path))
+    except OSError as error:
+        raise Unparsed(f"{name}: cannot read {path} ({error.strerror})")
+    except ValueError as error:
+        raise Unparsed(f"{name}: {path} is not JSON ({error})")
+    check = report.get("checks", {}).get("ir")
+    if check is None or check.get("status") != "pass":
+        raise Unparsed(f"{name}: the drop check did not pass in {path}")
+    rails = {}
+    for item in check.get("items", []):
+        match = DROP_ITEM.match(item.get("text", ""))
+        if not item.get("name", "").startswith("drop/") or not match:
+            raise Unparsed(f"{name}: drop item {item.get('name')} is not read in {path}")
+        rails[item["name"].split("/", 1)[1]] = (float(match[1]), float(match[2]), float(match[3]), match[4])
+    if set(rails) != {"VDD", "VSS"}:
+        raise Unparsed(f"{name}: {path} gives the drop of {sorted(rails)}, not of VDD and VSS")
+    return rails
+
+
+def drop_table(args, drops):
+    rows = []
+    for grade, rails in drops:
+        for rail, (percent, limit, millivolts, where) in sorted(rails.items()):
+            rows.append([grade, rail, f"{percent:.2f}%", f"{millivolts:.2f}", f"{limit:g}%", where])
+    return block("drop", [
+        f"Static drop of {args.run} at each grade's full-load power, from the sign-off drop check.",
+        table(["grade", "rail", "drop", "drop (mV)", "limit", "worst point"], rows),
     ])
 
 
@@ -571,7 +609,11 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF, for the core")
     parser.add_argument("--netlist", required=True, help="final netlist with the stitched chains")
     parser.add_argument("--clock-report", required=True, help="routed clock-tree check")
-    parser.add_argument("--power", required=True, help="folder holding power_workload, power_halfload and power_idle")
+    parser.add_argument("--power", required=True, action="append",
+                        help="folder holding power_workload, power_halfload and power_idle, as GRADE=FOLDER for each "
+                             "grade, or the folder alone for one")
+    parser.add_argument("--drop", action="append", default=[],
+                        help="GRADE=REPORT: a whole sign-off run's report.json, for the grade's static drop")
     parser.add_argument("--run", required=True, help="the run that made the layout, as the tables name it")
     parser.add_argument("--out", required=True, help="RST file to write")
     parser.add_argument("--accuracy", help="model accuracy table of the hand-off views")
@@ -595,10 +637,28 @@ def main():
             results[key] = step()
         except Unparsed as error:
             failures.append(str(error))
-    power = {}
-    for label, run in LOADS:
+    grades = []
+    args.power_folders = []
+    for entry in args.power:
+        grade, folder = entry.split("=", 1) if "=" in entry else ("", entry)
+        args.power_folders.append(folder)
+        power = {}
+        for label, run in LOADS:
+            try:
+                power[label] = read_power(f"{grade} {label}".strip(), os.path.join(folder, f"power_{run}", "report.json"))
+            except Unparsed as error:
+                failures.append(str(error))
+        grades.append((grade, power))
+    if len(grades) > 1 and not all(grade for grade, _ in grades):
+        failures.append("several power folders need a grade each (GRADE=FOLDER)")
+    drops = []
+    for entry in args.drop:
+        if "=" not in entry:
+            failures.append(f"--drop {entry} names no grade")
+            continue
+        grade, path = entry.split("=", 1)
         try:
-            power[label] = read_power(label, os.path.join(args.power, f"power_{run}", "report.json"))
+            drops.append((grade, read_drop(grade, path)))
         except Unparsed as error:
             failures.append(str(error))
     if not args.run.strip():
@@ -618,7 +678,9 @@ def main():
 
     lines += chain_table(args, results["chains"])
     lines += clock_table(args, results["clock"])
-    lines += power_table(args, power)
+    lines += power_table(args, grades)
+    if drops:
+        lines += drop_table(args, drops)
     if "arrival" in results:
         lines += arrival_table(args, results["arrival"])
     if "accuracy" in results:
@@ -626,13 +688,15 @@ def main():
 
     build = os.path.commonpath([os.path.abspath(path) for path in (args.lef, args.def_file, args.netlist, args.clock_report)])
     head = textwrap.wrap(f".. Generated by scripts/integration_tables.py from {os.path.relpath(build)} (layout) and "
-                         f"{os.path.relpath(os.path.abspath(args.power))} (power), {args.run}. Do not edit by hand.",
+                         f"{', '.join(os.path.relpath(os.path.abspath(folder)) for folder in args.power_folders)} (power), "
+                         f"{args.run}. Do not edit by hand.",
                          100, subsequent_indent="   ", break_on_hyphens=False) + [""]
     with open(args.out, "w") as handle:
         handle.write("\n".join(head + lines).rstrip() + "\n")
     pins = sum(1 for pin in results["lef"]["pins"].values() if pin["use"] not in ("POWER", "GROUND"))
     print(f"integration tables: {pins} signal pins, {len(results['chains'])} chains, "
-          f"{len(results['clock']['corners'])} corners, {len(power)} power runs, written to {args.out}")
+          f"{len(results['clock']['corners'])} corners, {sum(len(power) for _, power in grades)} power runs, "
+          f"written to {args.out}")
     return 0
 
 
