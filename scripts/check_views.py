@@ -11,6 +11,10 @@ parser.add_argument("--name", required=True, help="file name of the views")
 parser.add_argument("--top", required=True, help="cell name of the block")
 parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"], help="corners of the Liberty views")
 parser.add_argument("--modes", nargs="+", default=["func", "shift"], help="modes of the models and constraints")
+parser.add_argument("--sets", nargs="*",
+                    help="SET:PERIOD:GRADE, a set of plain constraint files, the clock period in ps that they must "
+                         "hold (empty for any) and the speed grade in the credit table; one set for each mode if "
+                         "none is given")
 parser.add_argument("--held", nargs="*", default=["func:scan_en", "shift:rst_n"],
                     help="MODE:PORT, the input that a mode holds constant, which has no arcs in its models")
 parser.add_argument("--constant", nargs="*", default=[], help="outputs tied to a constant, which have no arcs")
@@ -40,14 +44,20 @@ def model_name(mode):
 
 
 held = dict(entry.split(":") for entry in args.held)
+sets = {}
+for entry in args.sets or [f"{mode}::" for mode in args.modes]:
+    name, period, grade = entry.split(":")
+    sets[name] = (float(period) if period else None, grade)
 files = {kind: args.views / f"{args.name}.{kind}" for kind in ("gds", "lef", "v", "spef")}
-for table in ("clock_arrival", "accuracy"):
+for table in ("clock_arrival", "accuracy", "port_credit"):
     files[table] = args.views / f"{args.name}_{table}.txt"
 files["layout_v"] = args.views / f"{args.name}_layout.v"
 for mode in args.modes:
     for corner in args.corners:
         files[("lib", mode, corner)] = args.views / f"{model_name(mode)}_{corner}.lib"
-        files[("sdc", mode, corner)] = args.views / f"{args.name}_{mode}_{corner}.sdc"
+for name in sets:
+    for corner in args.corners:
+        files[("sdc", name, corner)] = args.views / f"{args.name}_{name}_{corner}.sdc"
 present = {}
 for kind, path in files.items():
     if not path.is_file():
@@ -202,25 +212,51 @@ if "spef" in present:
         fail(f"the SPEF is not of {args.top}")
 
 # CONSTRAINTS
-# Plain files only: the clock on its port, propagated, every budget a number, nothing sourced, and a
-# first line that names the layout and the mean clock arrival.
-for mode in args.modes:
+# Plain files only: the clock on its port at the grade's period, propagated, every budget a number,
+# nothing sourced, and a first line that names the layout and the mean clock arrival.
+for name, (period, _) in sets.items():
     for corner in args.corners:
-        if ("sdc", mode, corner) not in present:
+        if ("sdc", name, corner) not in present:
             continue
-        path = present[("sdc", mode, corner)]
+        path = present[("sdc", name, corner)]
         text = path.read_text()
         first = text.splitlines()[0] if text else ""
         if not re.match(rf"#.* on \S+\.odb at {corner}, mean register clock arrival [-\d.]+ ps", first):
             fail(f"{path.name} does not begin by naming its layout, corner and mean clock arrival")
-        if not re.search(rf"create_clock\b.*get_ports\s+{re.escape(args.clock)}\b", text):
+        clock = re.search(rf"^create_clock\b(.*)get_ports\s+{re.escape(args.clock)}\b", text, re.M)
+        if not clock:
             fail(f"{path.name} creates no clock on port {args.clock}")
+        elif period is not None:
+            found = re.search(r"-period\s+([-\d.]+)\s", clock.group(1))
+            if not found:
+                fail(f"{path.name} gives its clock no period as a number")
+            elif abs(float(found.group(1)) - period) > 1e-3:
+                fail(f"{path.name} has a clock period of {float(found.group(1)):g} ps, not {period:g} ps")
         if not re.search(r"^set_propagated_clock\b", text, re.M):
             fail(f"{path.name} does not propagate the clock")
         commands = "\n".join(line for line in text.splitlines() if not line.lstrip().startswith("#"))
         for word in ("source", "reference_pin", "at_mean_arrival", "mean_clock_arrival", "$"):
             if word in commands:
                 fail(f"{path.name} still holds '{word}'")
+
+# PORT CREDIT
+# The credit table has a row of the largest credit over all outputs and all inputs for every set,
+# with a figure at each corner for setup and hold.
+if "port_credit" in present:
+    text = present["port_credit"].read_text()
+    for name, (_, grade) in sets.items():
+        mode = name.split("_")[-1]
+        for group, direction in (("all_outputs", "out"), ("all_inputs", "in")):
+            label = re.escape(grade) if grade else r"\S+"
+            figures = rf"((?:\s+-?[\d.]+){{{2 * len(args.corners)}}})"
+            pattern = rf"^{group}\s+{direction}\s+{re.escape(mode)}\s+{label}{figures}\s+\d+\s*$"
+            row = re.search(pattern, text, re.M)
+            if not row:
+                fail(f"{present['port_credit'].name} has no {group} row with every corner's credit for {name}"
+                     + (f" at {grade}" if grade else ""))
+            else:
+                values = [float(value) for value in row.group(1).split()]
+                print(f"port credit {name}: {group} up to {max(values):.1f} ps")
 
 # LAYOUT
 if "gds" in present:
