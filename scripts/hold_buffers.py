@@ -11,7 +11,8 @@ counts to the class of those pins:
   functional  any other pin (D pins, clock gate enables, logic)
 
 A buffer whose pins fall in more than one class counts to each of them under 'shared', so that
-the classes add up to the number of buffers. The area of each class is summed from the cells'
+the classes add up to the number of buffers. Scan hops are also counted by the threshold of the
+flop that launches them (RVT, LVT, SLVT), with the share that passes through a hold buffer. The area of each class is summed from the cells'
 LEF sizes. The script fails when the netlist names no hold buffer it can follow, or a cell
 that no LEF gives.
 
@@ -159,8 +160,34 @@ def main():
     print(f"{total} hold buffers, {sum(area.values()):.1f} um2, in {args.netlist}")
     for label in ("scan", "scan_enable", "functional", "sram", "output", "shared"):
         print(f"{label:12s} {count[label]:6d} {100 * count[label] / total:5.1f}%  {area[label]:8.1f} um2")
+
+    # SCAN HOPS BY THRESHOLD
+    drivers = {net: name for name, net in outputs.items()}
+    hops = Counter()
+    buffered = Counter()
+    for name, (cell, pins) in insts.items():
+        if not cell.startswith("SDFH") or not pins.get("SI"):
+            continue
+        net, through_hold = pins["SI"][0], False
+        while net in drivers:
+            source = drivers[net]
+            source_cell, source_pins = insts[source]
+            if source_cell.startswith("SDFH"):
+                flavour = source_cell.rsplit("_", 1)[1]
+                hops[flavour] += 1
+                buffered[flavour] += through_hold
+                break
+            if not source_cell.startswith(("BUF", "HB")) or not source_pins.get("A"):
+                break
+            through_hold |= source.split("/")[-1].startswith("hold")
+            net = source_pins["A"][0]
+    print("scan hops by the launching flop's threshold, and the share through a hold buffer")
+    for flavour in ("R", "L", "SL"):
+        if hops[flavour]:
+            print(f"{flavour:12s} {hops[flavour]:6d} {buffered[flavour]:6d} {100 * buffered[flavour] / hops[flavour]:5.1f}%")
     if args.json:
-        json.dump({"total": total, "count": count, "area_um2": area}, open(args.json, "w"), indent=1)
+        json.dump({"total": total, "count": count, "area_um2": area, "scan_hops": hops, "scan_hops_buffered": buffered},
+                  open(args.json, "w"), indent=1)
 
 
 if __name__ == "__main__":
