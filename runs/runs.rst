@@ -247,15 +247,31 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - +9.7
      - 3 edges
      - not routed
-     - 19,059 placed, 5,899 macros
+     - 13,160 placed, 5,899 macros
    * - `15_speed_grade_trial <15_speed_grade_trial.rst>`_ (68,306 cells), run 32 continued
      - fill, final DEF and GDS
      - +10.7
      - 0
      - +13.2
      - 0
-     - 0 router violations; sign-off not yet run
-     - 19,059 placed, 5,899 macros
+     - 0 router violations
+     - 13,246 placed, 5,899 macros
+   * - `15_speed_grade_trial <15_speed_grade_trial.rst>`_ (68,306 cells), runs 33 and 34, sign-off at 833 ps of run 32's layout
+     - fill, final DEF and GDS
+     - +13.8
+     - 0
+     - +12.8
+     - 0
+     - 0 judged deck markers, LVS clean; drop 1.51% VDD, 2.08% VSS (over the limit)
+     - 13,124 placed, 5,899 macros
+   * - `15_speed_grade_trial <15_speed_grade_trial.rst>`_ (68,306 cells), run 35, with the rail-stub blockage
+     - fill, final DEF and GDS
+     - +27.7
+     - 0
+     - +13.3
+     - 11 edges at global route
+     - 0 router violations
+     - 13,247 placed, 5,899 macros
 
 Some sign-off runs built no layout. The power runs of release 1.1 are in "Macro power of release
 1.1", and runs 26 to 31, the default mutant draw and the draws with seeds 1 to 5, in "Mutant
