@@ -34,7 +34,7 @@ GRADE_BENCH = $(if $(filter %_1g2,$(GRADE)), +period_ns=0.833)
 # Only SIGNOFF PASS passes. OPEN exits 0, but leaves misses on the pending list.
 signoff-run: $(SIGNOFF_INPUTS)
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$(GRADE).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(GRADE) > $(SIGNOFF_OUT)/$(GRADE).txt 2>&1; \
+	signoff run signoff/$(GRADE).toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/$(GRADE) > $(SIGNOFF_OUT)/$(GRADE).txt 2>&1; \
 	  status=$$?; tail -n 40 $(SIGNOFF_OUT)/$(GRADE).txt; \
 	  test $$status -eq 0 && tail -n 1 $(SIGNOFF_OUT)/$(GRADE).txt | grep -q "^SIGNOFF PASS"
 
@@ -52,7 +52,7 @@ DRC_DRAWS = $(SIGNOFF_OUT)/drc_draws
 .PHONY: drc-draws
 $(addprefix $(DRC_DRAWS)/seed_,$(DRC_SEEDS)): $(DRC_DRAWS)/seed_%: $(BUILD)/6_final.gds $(FINAL_DEF)
 	@mkdir -p $(DRC_DRAWS)
-	signoff run signoff/$(DESIGN).toml --only drc --seed $* -j $(DRC_THREADS) --out $@ > $@.txt 2>&1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only drc --seed $* -j $(DRC_THREADS) --out $@ > $@.txt 2>&1; \
 	  status=$$?; tail -n 3 $@.txt; test $$status -eq 0 && tail -n 1 $@.txt | grep -q "^SIGNOFF PARTIAL"
 
 drc-draws: $(addprefix $(DRC_DRAWS)/seed_,$(DRC_SEEDS))
@@ -62,7 +62,7 @@ drc-draws: $(addprefix $(DRC_DRAWS)/seed_,$(DRC_SEEDS))
 # POWER RUNS
 $(addprefix signoff-power-,$(POWER_RUNS)): signoff-power-%: $(SIGNOFF_INPUTS)
 	@mkdir -p $(GRADE_OUT)
-	signoff run signoff/$(GRADE).toml --only power -D 'workload=test=$*$(GRADE_BENCH)' -j $(THREADS) --out $(GRADE_OUT)/power_$* \
+	signoff run signoff/$(GRADE).toml -D build=$(BUILD) --only power -D 'workload=test=$*$(GRADE_BENCH)' -j $(THREADS) --out $(GRADE_OUT)/power_$* \
 	  > $(GRADE_OUT)/power_$*.txt 2>&1; status=$$?; tail -n 15 $(GRADE_OUT)/power_$*.txt; exit $$status
 
 # The runs go one after another, because each simulates the whole netlist.
