@@ -18,5 +18,5 @@ run_hook worst_paths
 
 # PATHS
 set delay [dict get {setup max hold min} $::env(WORST_CHECK)]
-report_checks -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
+report_checks -path_delay $delay -group_path_count 50 -endpoint_path_count 1 -fields {fanout cap slew} \
   -digits 2 > $::env(WORST_REPORT)

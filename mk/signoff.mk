@@ -157,9 +157,13 @@ check-gate-enables-fails:
 
 check-scripts-fail: check-gate-enables-fails
 
+# Each table is held to sign-off's own report of the same check: its paths must be found in the
+# session within 1 ps.
+signoff_report = $(SIGNOFF_OUT)/$(GRADE)/timing/$(call worst_word,$(1),1)/$(call worst_word,$(1),2)/$(call worst_word,$(1),3).rpt
+
 report-worst-paths: $(addprefix $(WORST)/,$(addsuffix .rpt,$(WORST_RUNS)))
 	@$(foreach run,$(WORST_RUNS),$(PYTHON) scripts/worst_paths.py $(WORST)/$(run).rpt \
-	  --check $(call worst_word,$(run),3) --title "$(subst _, ,$(run))" && echo &&) true
+	  --check $(call worst_word,$(run),3) --title "$(subst _, ,$(run))" --against $(call signoff_report,$(run)) && echo &&) true
 
 check-utilization: $(FINAL_DEF) $(SYNTH_NETLIST)
 	$(PYTHON) scripts/utilization.py $(FINAL_DEF) --synth $(SYNTH_NETLIST) --lef $(SC_LEFS) $(MACRO_LEFS)
@@ -193,6 +197,8 @@ check-scripts-fail: check-clock-tree-fails check-equivalence-fails
 	  --lef $(SC_LEFS),^FAIL tests/cases/hold_buffers_none.v names no hold buffer)
 	$(call expect_failure,worst_paths,$(PYTHON) scripts/worst_paths.py tests/cases/worst_paths_short.rpt \
 	  --check hold --title short,^FAIL tests/cases/worst_paths_short.rpt holds 1 paths)
+	$(call expect_failure,worst_paths_against,$(PYTHON) scripts/worst_paths.py tests/cases/worst_paths_short.rpt \
+	  --check hold --title short --count 1 --against tests/cases/worst_paths_signoff.rpt,^FAIL .*differs by +2.05 ps)
 	$(call expect_failure,drc_coverage,$(PYTHON) scripts/drc_coverage.py tests/cases/drc_draw_failed \
 	  --def tests/cases/utilization_square.def,^FAIL tests/cases/drc_draw_failed: drc is fail)
 	$(call expect_failure,endpoint_table,$(PYTHON) scripts/endpoint_table.py tests/cases/endpoints_short.tsv \

@@ -17,6 +17,9 @@ fields). Each path is sorted into one class:
   short path         any other hold path
 
 The script fails when the report holds fewer paths than asked for, or a path it can't read.
+With --against, each path of sign-off's own report (in ns) is looked up by its endpoint among
+the session's paths, and the script fails when one is missing or its slack differs by more
+than --tolerance ps.
 """
 import argparse
 import re
@@ -102,6 +105,42 @@ def classify(path, check):
     return "logic depth" if check == "setup" else "short path"
 
 
+def compare(paths, args):
+    try:
+        text = open(args.against).read()
+    except OSError as error:
+        fail(f"no sign-off report: {error}")
+    theirs = []
+    for block in text.split("Startpoint: ")[1:]:
+        end = re.search(r"Endpoint: (\S+)", block)
+        slack = re.search(r"^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)", block, re.M)
+        if not end or not slack:
+            fail(f"a path of {args.against} has no endpoint or slack")
+        theirs.append((end.group(1), 1000 * float(slack.group(1))))
+    if not theirs:
+        fail(f"{args.against} holds no path")
+    ours = {}
+    for path in paths:
+        ours.setdefault(path["end"], path["slack"])
+    print(f"against sign-off ({args.against})")
+    print(f"{'sign-off (ps)':>13}  {'session (ps)':>12}  {'difference':>10}  endpoint")
+    failures = []
+    for end, slack in theirs:
+        if end not in ours:
+            print(f"{slack:13.2f}  {'':>12}  {'':>10}  {end}")
+            failures.append(f"{end} is not among the session's paths")
+            continue
+        difference = ours[end] - slack
+        print(f"{slack:13.2f}  {ours[end]:12.2f}  {difference:+10.2f}  {end}")
+        if abs(difference) > args.tolerance:
+            failures.append(f"{end} differs by {difference:+.2f} ps")
+    print()
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        sys.exit(1)
+
+
 def unit(name):
     return name.split("/")[0] if "/" in name else "port"
 
@@ -112,6 +151,8 @@ def main():
     parser.add_argument("--check", choices=["setup", "hold"], required=True)
     parser.add_argument("--title", required=True)
     parser.add_argument("--count", type=int, default=10)
+    parser.add_argument("--against", help="sign-off's report of the same check, mode and corner, in ns")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="ps")
     args = parser.parse_args()
 
     try:
@@ -121,6 +162,9 @@ def main():
     paths = read_paths(text)
     if len(paths) < args.count:
         fail(f"{args.report} holds {len(paths)} paths, not {args.count}")
+
+    if args.against:
+        compare(paths, args)
 
     print(args.title)
     print()
