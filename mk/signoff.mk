@@ -17,7 +17,7 @@ POWER_RUNS = workload halfload idle
 .PHONY: signoff signoff-run signoff-power $(addprefix signoff-power-,$(POWER_RUNS))
 .PHONY: check-scan check-four-state check-vt-share check-utilization check-power-ratios check-scripts-fail \
   check-final-equivalence equivalence-case check-equivalence-fails report-hold-buffers report-worst-paths \
-  report-macro-power check-macro-power-fails report-gate-enables check-gate-enables-fails
+  report-macro-power check-macro-power-fails report-gate-enables check-gate-enables-fails report-threshold-power
 
 # SPEED GRADES
 # One layout is judged at two clocks, 1.0 GHz (signoff/prach.toml) and 1.2 GHz
@@ -83,6 +83,16 @@ report-macro-power:
 	  --full $(GRADE_OUT)/power_workload --check-pulses --out $(GRADE_OUT)/macro_power.rst \
 	  $(if $(MACRO_POWER_BASE),--base-idle $(MACRO_POWER_BASE)/power_idle \
 	  --base-half $(MACRO_POWER_BASE)/power_halfload --base-full $(MACRO_POWER_BASE)/power_workload)
+
+# Power at each load for both grades, by threshold and by unit. THRESHOLD_BASE names another
+# sign-off folder whose three power runs stand beside them as the base release.
+THRESHOLD_BASE =
+power_set = '$(1):$(2)/power_idle:$(2)/power_halfload:$(2)/power_workload'
+
+report-threshold-power:
+	$(PYTHON) scripts/threshold_power.py --run $(call power_set,1.2 GHz,$(SIGNOFF_OUT)/1g2) \
+	  --run $(call power_set,1.0 GHz,$(SIGNOFF_OUT)) \
+	  $(if $(THRESHOLD_BASE),--base $(call power_set,release 1.2,$(THRESHOLD_BASE))) --out $(SIGNOFF_OUT)/threshold_power.rst
 
 # OWN SCRIPTS
 check-scan: $(FINAL_NETLIST)
@@ -234,8 +244,8 @@ check-macro-power-fails:
 # Every step runs, each with its own log, and the target fails at the end if one of them failed.
 # The steps that depend on the period run once for each grade.
 GRADE_STEPS = signoff-run signoff-power check-power-ratios report-macro-power report-worst-paths report-gate-enables
-SIGNOFF_STEPS = check-routed-clock-tree check-scan check-four-state check-vt-share check-utilization \
-  check-final-equivalence report-hold-buffers
+SIGNOFF_STEPS = report-threshold-power check-routed-clock-tree check-scan check-four-state check-vt-share \
+  check-utilization check-final-equivalence report-hold-buffers
 
 # signoff_step TARGET, GRADE
 define signoff_step
