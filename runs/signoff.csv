@@ -1,15 +1,29 @@
 name,figure,value
 prach,bench_occasion_cycles,35807
 prach,bench_report_latency_cycles,35809
-prach,cell_area_um2,12999.1
+prach,cell_area_um2,13124.6
 prach,core_area_um2,31886.5
 prach,die_area_um2,32838.2
 prach,excepted_endpoints,0
 prach,exceptions,2
-prach,hold_slack_ns,0.012623
+prach,hold_slack_ns,0.012637
 prach,period_ns,1
-prach,power_mw,72.0966
-prach,setup_slack_ns,0.046745
-prach,synth_cells,70338
+prach,power_mw,73.1186
+prach,setup_slack_ns,0.197552
+prach,synth_cells,68306
 prach,timed_endpoints,88331
-prach,wire_length_um,420722
+prach,wire_length_um,407664
+prach_1g2,bench_occasion_cycles,35807
+prach_1g2,bench_report_latency_cycles,35809
+prach_1g2,cell_area_um2,13124.6
+prach_1g2,core_area_um2,31886.5
+prach_1g2,die_area_um2,32838.2
+prach_1g2,excepted_endpoints,0
+prach_1g2,exceptions,2
+prach_1g2,hold_slack_ns,0.012637
+prach_1g2,period_ns,0.833
+prach_1g2,power_mw,80.6326
+prach_1g2,setup_slack_ns,0.030552
+prach_1g2,synth_cells,68306
+prach_1g2,timed_endpoints,88331
+prach_1g2,wire_length_um,407664
