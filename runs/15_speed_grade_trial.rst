@@ -172,14 +172,20 @@ figure                                 run 32           run 35
 setup at SS, global route (flow)       +1.7 ps          +8.9 ps
 setup at SS, final (flow)              +10.7 ps         +27.7 ps
 hold at FF, final (flow)               +13.2 ps         +13.3 ps
-setup at SS, sign-off at 833 ps        +13.8 ps         see "Release 2.0"
-drop at 1.2 GHz, VSS                   2.08%            see "Release 2.0"
+setup at SS, sign-off at 833 ps        +13.8 ps         +30.6 ps
+hold at FF, sign-off                   +12.8 ps         +12.6 ps
+drop at 1.2 GHz, VDD and VSS           1.51%, 2.08%     1.22%, 1.44%
 SRAM clock leads, routed               28.9 to 43.2 ps  28.7 to 39.4 ps
 skew with the SRAM leads, SS           62.4 ps          51.2 ps
 insertion, SS                          267.3 ps         262.7 ps
 hold buffers                           2,434            2,723
 SLVT share                             17.0%            17.6%
 =====================================  ===============  ===============
+
+Runs 36 and 37 signed run 35's layout off with ``--record`` at both grades, SIGNOFF PASS in
+each, and wrote the figures that the sign-off record check compares from then on. At 1000 ps
+setup at SS is +197.6 ps. The worst drop point moved to the clock root buffer near the die's
+centre.
 
 The hold buffers grew in two classes against release 1.2's 2,068: scan hops (636 to 1,009)
 and functional paths (1,333 to 1,647). Of the scan hops launched from SLVT flops, 39% pass

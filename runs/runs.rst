@@ -272,6 +272,22 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 11 edges at global route
      - 0 router violations
      - 13,247 placed, 5,899 macros
+   * - `15_speed_grade_trial <15_speed_grade_trial.rst>`_ (68,306 cells), run 36, sign-off at 833 ps of run 35's layout (--record), SIGNOFF PASS
+     - fill, final DEF and GDS
+     - +30.6
+     - 0
+     - +12.6
+     - 0
+     - 0 judged deck markers, LVS clean; drop 1.22% VDD, 1.44% VSS
+     - 13,125 placed, 5,899 macros
+   * - `15_speed_grade_trial <15_speed_grade_trial.rst>`_ (68,306 cells), run 37, sign-off at 1000 ps of run 35's layout (--record), SIGNOFF PASS
+     - fill, final DEF and GDS
+     - +197.6
+     - 0
+     - +12.6
+     - 0
+     - 0 judged deck markers, LVS clean; drop 1.02% VDD, 1.20% VSS
+     - 13,125 placed, 5,899 macros
 
 Some sign-off runs built no layout. The power runs of release 1.1 are in "Macro power of release
 1.1", and runs 26 to 31, the default mutant draw and the draws with seeds 1 to 5, in "Mutant
