@@ -364,7 +364,7 @@ def read_power(name, path):
         if not isinstance(figures.get(figure), (int, float)):
             raise Unparsed(f"{name}: no {figure} in {path}")
     total = next((item.get("text", "") for item in power.get("items", []) if item.get("name") == "total"), "")
-    match = re.search(r"on the run (\S+), mode (\S+), corner (\S+)", total)
+    match = re.search(r"on the run (\S+(?: \+\S+)*), mode (\S+), corner (\S+)", total)
     if not match:
         raise Unparsed(f"{name}: the run, mode and corner are not stated in {path}")
     return {"total": figures["power_mw"], "macros": figures["macro_power_mw"],

@@ -78,7 +78,7 @@ def read_report(path):
         figures[figure] = float(value)
 
     items = {item.get("name"): item.get("text", "") for item in power.get("items", [])}
-    total = re.search(r"on the run test=(\S+), mode (\S+), corner (\S+)", items.get("total", ""))
+    total = re.search(r"on the run test=(\S+)(?: \+\S+)*, mode (\S+), corner (\S+)", items.get("total", ""))
     if not total:
         raise Unparsed(f"the bench run, mode and corner are not stated in {path}")
     period = re.search(r"runs clk at ([\d.]+) ns", items.get("period/clk", ""))
