@@ -3,17 +3,22 @@ Integration notes
 
 These notes are for the team that places Solwezi-PRACH in the baseband SoC, which carries four
 copies of it. The block is a flat hard macro with one clock, one synchronous reset, two
-AXI4-Stream ports and 16 scan chains. Its ports and behaviour are given in the interface
-specification, and its function in the specification. The SoC works from the hand-off views
-alone (GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode), so everything below is
-taken from them or from the reports of the run that made them.
+AXI4-Stream ports and 16 scan chains. One layout is made in two speed grades, 1.2 GHz (833 ps)
+and 1.0 GHz (1000 ps), which differ only in the clock period. Its ports and behaviour are given
+in the interface specification, and its function in the specification. The SoC works from the
+hand-off views alone (GDS, LEF, Liberty per corner, netlist, SPEF, and SDC per mode and grade),
+so everything below is taken from them or from the reports of the run that made them.
 
-The figures are from release 1.2: run 24, the whole sign-off run from an empty build folder in a
-clean checkout of commit 27ff683, and run 25, the release run on the same layout (run record
-"Release 1.2"). The tables are written by ``scripts/integration_tables.py``
-from that layout's abstract, final DEF, final netlist, routed clock-tree check, power runs and
-hand-off views (``make integration-tables``), and each names its run, as every figure in the text
-does.
+The figures are from release 2.0: sign-off run 38, the whole sign-off run (``make signoff``)
+from an empty build folder in a clean checkout of commit 0ef8e83, which signs the layout off at
+833 ps (``signoff/prach_1g2.toml``) and at 1000 ps (``signoff/prach.toml``), and ``make views`` on
+the same build (run record "Release 2.0"). The tables are written by
+``scripts/integration_tables.py`` from that layout's abstract, final DEF, final netlist, routed
+clock-tree check, both grades' power runs and sign-off reports, and the hand-off views (``make
+integration-tables``), and each names its run, as every figure in the text does. Against release
+1.2 the outline, pins, supply straps and scan chains are unchanged. The layout now holds SLVT
+cells, so the abstract also obstructs the SLVT layers, and clock arrival, power and drop have
+moved a little.
 
 Outline and pins
 ----------------
@@ -121,16 +126,39 @@ The SoC connects to the M9 straps, and there are two ways to do it:
   net. This suits any orientation.
 
 The static drop is held to 2% per rail for the block and its feed together, because the drops of
-the two levels add. Sign-off run 24 gives the block 0.99% on VDD (7.0 mV) and 1.07% on VSS
-(7.5 mV) at the typical corner (0.7 V) with the full-load power, taking every M9 strap as an
-ideal supply along its whole length. The worst points are a clock buffer near (77.0, 22.4) um on
-VDD and a register beside the profile register file near (143.0, 64.8) um on VSS. That leaves
-the SoC 1.01% (7.0 mV) on VDD and 0.93% (6.5 mV) on VSS from its supply to the block's straps,
-and the drop along an M9 strap between the SoC's feed points counts against that share, since
-the block's figure assumed none. Each copy draws about 103 mA at full load (72.10 mW at 0.7 V,
-sign-off run 24), and four copies about 412 mA. At idle a copy draws about 51 mA (35.73 mW), and
-four about 204 mA, of which the sign-off allowance for the SRAMs is 194 mA. These figures are
-estimates, as set out under Typical-only SRAM views.
+the two levels add. Sign-off run 38 finds the block's own drop at the typical corner (0.7 V) with
+each grade's full-load power, taking every M9 strap as an ideal supply along its whole length:
+
+.. include:: integration_tables.rst
+   :start-after: .. BEGIN drop
+   :end-before: .. END drop
+
+The worst point at both grades is the clock tree's root buffer (``clkbuf_0_clk``), at
+(109.8, 98.0) um on VDD and (109.8, 97.7) um on VSS. Release 1.2 had 0.99% on VDD and 1.07% on
+VSS. The block's drop leaves the SoC the rest of the 2% (14.0 mV) from its supply to the block's
+straps:
+
+=======  ===============  ===============
+grade    VDD              VSS
+=======  ===============  ===============
+1.2 GHz  0.78% (5.44 mV)  0.56% (3.90 mV)
+1.0 GHz  0.98% (6.86 mV)  0.80% (5.58 mV)
+=======  ===============  ===============
+
+The drop along an M9 strap between the SoC's feed points counts against that share, since the
+block's figure assumed none. At 0.7 V, from the power table under Power:
+
+=======  =========  =============  =============  ================
+grade    load       per copy (mW)  per copy (mA)  four copies (mA)
+=======  =========  =============  =============  ================
+1.2 GHz  full load  80.63          115            461
+1.2 GHz  idle       36.09          52             206
+1.0 GHz  full load  73.12          104            418
+1.0 GHz  idle       35.98          51             206
+=======  =========  =============  =============  ================
+
+Of the idle current of four copies, 194 mA is the sign-off allowance for the SRAMs at either
+grade. These figures are estimates, as set out under Typical-only SRAM views.
 
 Clock
 -----
@@ -146,11 +174,14 @@ macros' input hold, so the skew over all pins is wider than that over the regist
 For balancing, the SoC's tree should deliver the clock to each copy's ``clk`` pin earlier than
 to the front-end and controller registers that exchange data with it, by the block's mean
 insertion delay at the corner it balances at. The port budgets are counted from the mean over
-the registers alone, which sign-off run 24 puts at 246.8 ps at SS, 181.5 ps at TT and 145.6 ps at
-FF. The 282 port registers lie within 17.4 ps of that mean at SS (sign-off run 24, port skew,
-limit 50 ps). Because the insertion delay scales with the corner, a tree balanced at one corner
-keeps a residue at the others, which the SoC's own timing must cover. The copies exchange no
-data, so the skew between their clock pins matters only through the neighbours.
+the registers alone, which sign-off run 38 puts at 247.1 ps at SS, 182.7 ps at TT and 147.1 ps at
+FF in the reports of both grades, since the layout is one. In functional mode the 282 port
+registers lie within 14.4 ps of that mean at SS (limit 41.65 ps at 1.2 GHz and 50 ps at
+1.0 GHz). In shift, where every scan flop is a port register, they lie within 16.8 ps (sign-off
+run 38, port skew, against 17.4 ps in release 1.2). Because the insertion delay scales with the
+corner, a tree balanced at one corner keeps a residue at the others, which the SoC's own timing
+must cover. The copies exchange no data, so the skew between their clock pins matters only
+through the neighbours.
 
 Sign-off drives ``clk``, like every input, from a BUFx4_ASAP7_75t_R, so the SoC's driver should
 give no slower a transition at the pin.
@@ -167,52 +198,67 @@ block takes the rest of the cycle less the clock uncertainty (30 ps for setup, 1
 Minimum delays are zero. The SoC must therefore not let an input change before the block's mean
 clock arrival, and must take the block's outputs as changing from that instant on.
 
+The budgets are the same picoseconds at both grades, so the faster grade shortens only the
+block's share. After a 400 ps budget and the setup uncertainty, the block keeps 403 ps of the
+833 ps cycle at 1.2 GHz and 570 ps of the 1000 ps cycle at 1.0 GHz. After a 500 ps budget it
+keeps 303 ps and 470 ps. The tightest port path at 1.2 GHz runs from ``m_axis_tready`` into the
+report logic, with +33.5 ps of setup slack at SS in sign-off run 38 (+200.5 ps at 1.0 GHz).
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 10 18 16 16
+   :widths: 36 8 14 14 14 14
 
    * - ports
      - dir
+     - functional, 1.2 GHz
      - functional, 1.0 GHz
      - shift, 100 MHz
      - load
    * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``
      - in
      - 400 ps
+     - 400 ps
      - 2.0 ns
      -
    * - ``s_axis_tready``
      - out
+     - 400 ps
      - 400 ps
      - 2.0 ns
      - 4 fF
    * - ``m_axis_tready``
      - in
      - 500 ps
+     - 500 ps
      - 2.0 ns
      -
    * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
      - out
+     - 500 ps
      - 500 ps
      - 2.0 ns
      - 10 fF (4 fF in shift)
    * - ``rst_n``
      - in
      - 400 ps
+     - 400 ps
      - held at 1
      -
    * - ``scan_en``
      - in
+     - held at 0
      - held at 0
      - 2.0 ns
      -
    * - ``scan_in``
      - in
      - 400 ps
+     - 400 ps
      - 2.0 ns
      -
    * - ``scan_out``
      - out
+     - 500 ps
      - 500 ps
      - 2.0 ns
      - 4 fF
@@ -221,7 +267,7 @@ Every input is driven by a BUFx4_ASAP7_75t_R in both modes. In shift mode ``scan
 as a data input at its 2.0 ns budget, which times the enable tree to every scan flop and clock
 gate against the shift clock, so ``scan_en`` must change only at the shift rate. At-speed launch
 from a shift is therefore not supported. Captures with ``scan_en`` low are functional cycles,
-which are timed at 1.0 GHz.
+which are timed at both grades, at 833 ps and at 1000 ps.
 
 Reset
 -----
@@ -263,7 +309,7 @@ its groups.
 Each scan flop passes on its inverted output (QN), so a chain with an odd number of flops and
 inverters hands the tester the complement of the bits shifted in, as the last column shows. The
 project's scan check shifted a pattern through all 16 chains of the same netlist in simulation
-and passed (scan check of run 24).
+and passed (scan check of run 38, 4,119 bits through the 16 chains).
 
 Power
 -----
@@ -279,10 +325,16 @@ netlist at the typical corner:
    :end-before: .. END power
 
 The full load is the sustained workload, three occasions back to back. The half load is one
-occasion in two, and idle is configured with no occasion. In sign-off run 24 the standard cells
-fall to 51.9% of their full-load power at half load and 1.7% at idle, against targets of at most
-60% and 15%. The macro column is almost all the sign-off allowance for the SRAMs, which does not
-follow the load (below).
+occasion in two, and idle is configured with no occasion. In sign-off run 38 the standard cells
+fall to 52.2% of their full-load power at half load at both grades, and at idle to 2.3% at
+1.2 GHz and 2.4% at 1.0 GHz, against targets of at most 60% and 15%. A copy takes 80.63 mW at
+full load and 36.09 mW at idle at 1.2 GHz, and four copies 322.5 mW and 144.3 mW. At 1.0 GHz a
+copy takes 73.12 mW and 35.98 mW, and four copies 292.5 mW and 143.9 mW, against 72.10 mW and
+35.73 mW a copy in release 1.2. The macro column is almost all the sign-off allowance for the
+SRAMs, which does not follow the load (below).
+
+The 1.2 GHz runs ask the bench for 0.833 ns, and the power check reports that the bench ran
+``clk`` at 0.834 ns, so their activity is about 0.1% slower than the grade's.
 
 Typical-only SRAM views
 -----------------------
@@ -292,19 +344,20 @@ flow uses at every corner, and no layout. These figures rest on them and are est
 
 - Timing. The constraints derate the SRAMs' cell delays by 10% (0.90 early, 1.10 late) in place
   of the 5% used elsewhere. The SRAM read paths, the setup and hold at SRAM inputs, and the
-  30.6 to 38.4 ps by which the SRAM clock pins lead their launching registers (clock check of
-  run 24) rest on the typical view. The worst setup and hold paths of sign-off run 24 (+46.7 ps
-  at SS, +12.6 ps at FF) run between registers, and the SRAM paths' own margins were not listed
-  apart. The block's port paths begin and end at registers, since every SRAM input comes from a
-  register and every SRAM output goes straight into one (specification, Memories).
+  28.7 to 39.4 ps by which the SRAM clock pins lead their launching registers (clock check of
+  run 38) rest on the typical view. The worst setup paths of sign-off run 38 (+30.6 ps at SS at
+  1.2 GHz, +197.6 ps at 1.0 GHz) and the worst hold path (+12.6 ps at FF at both grades) run
+  between registers, and the SRAM paths' own margins were not listed apart. The block's port
+  paths begin and end at registers, since every SRAM input comes from a register and every SRAM
+  output goes straight into one (specification, Memories).
 - Power. The macro column is the 34 mW that the sign-off configuration adds for the macros
   (4 mW for each bank SRAM and 2 mW for the profile register file, the allowance of the
   statement of work) plus the typical Liberty's own figures. With the clock gates those are
   the macros' leakage, 0.129 mW each, and 2.69 pJ for each accessed cycle of a bank SRAM,
-  1.345 pJ on each clock edge (power tables of sign-off run 24, record "Macro power of release
-  1.2").
-- IR drop. The drops of 0.99% and 1.07% take the macros' currents from that same power, so
-  they are estimates too.
+  1.345 pJ on each clock edge (the typical Liberty view, and the power tables of sign-off run 38
+  at both grades).
+- IR drop. The drops under Supply take the macros' currents from that same power, so they are
+  estimates too.
 - Layout. The SRAM cells in the GDS are empty, so the SoC's DRC and LVS see no SRAM layout.
 
 What was not checked
@@ -319,14 +372,18 @@ What was not checked
 - Power and IR drop were found at the typical corner only, and the drop is static.
 - The clock figures are those of the block alone with the sign-off driver on ``clk``. The SoC's
   tree and the copies' placement are not in them.
-- The DRC deck ran on 297 of the die's 345 windows over 21 draws of release 1.1 (86.1%), all
-  clean, so a rule can fail in the 48 windows never drawn, most of them over the bank SRAMs.
+- Each grade's run in sign-off run 38 drew 69 of the die's 345 windows for the DRC deck, with
+  no error beyond those that stock blocks show. The draws of earlier releases were on other
+  layouts, and the further draws on this one are counted in the run record "Release 2.0". A
+  rule can fail in a window that no draw has covered.
 
 Views
 -----
 
 ``make views`` builds the hand-off views into ``build/prach/views/`` from the final layout, and
-reads each of them back.
+reads each of them back. Every constraint file is plain SDC that sources nothing. The two grades
+have constraint files of their own, which differ only in the period, but share one set of Liberty
+models, because a model's arcs do not depend on the clock period.
 
 ================================================  ========================================================
 view                                              contents
@@ -343,12 +400,18 @@ view                                              contents
                                                   cells included, for LVS against the GDS
 ``prach.spef``                                    the parasitics; the kit's extraction rules have one
                                                   corner, so one file serves every corner
-``prach_SS.lib``, ``_TT.lib``, ``_FF.lib``        functional timing models, ``scan_en`` held at 0
+``prach_SS.lib``, ``_TT.lib``, ``_FF.lib``        functional timing models, ``scan_en`` held at 0, for
+                                                  both grades
 ``prach_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``  shift timing models, ``rst_n`` held at 1, with arcs on
                                                   ``scan_in``, ``scan_en`` and ``scan_out``
-``prach_func_SS.sdc`` to ``prach_shift_FF.sdc``   the block's constraints for each mode and corner, plain
-                                                  SDC that sources nothing
+``prach_1g2_func_SS.sdc`` to ``_FF.sdc``          functional constraints of the 1.2 GHz grade for each
+                                                  corner, at 833 ps
+``prach_func_SS.sdc`` to ``_FF.sdc``              functional constraints of the 1.0 GHz grade for each
+                                                  corner, at 1000 ps
+``prach_shift_SS.sdc`` to ``_FF.sdc``             shift constraints for each corner, for both grades
 ``prach_clock_arrival.txt``                       the clock arrivals that the plain constraints use
+``prach_port_credit.txt``                         the clock path credit that each port budget of the
+                                                  plain constraints holds, by grade, mode and corner
 ``prach_accuracy.txt``                            the models' port arcs against the block's own timing
 ================================================  ========================================================
 
@@ -367,11 +430,13 @@ command's helper, which the SoC does not have. The plain files are written from 
 final layout behind the routed tree: each port budget is counted from the register nearest the
 mean arrival at that corner, and that register's arrivals are written in as numbers. An input
 delay adds its late arrival to ``-max`` and its early arrival to ``-min``, and an output delay
-subtracts the early arrival from ``-max`` and the late one from ``-min``. A second session times
-the block with each plain file, and every port's slack must equal that of the project's
-constraints within 1 ps. Each plain file is then read by the open timer alone, with the hand-off
-netlist, parasitics and the corner's libraries, and the step fails on an error, an unknown
-object, a warning while reading or a port without constrained paths.
+subtracts the early arrival from ``-max`` and the late one from ``-min``. An output delay also
+holds the clock path credit set out below, so that the port keeps sign-off's slack. A second
+session times the block with each plain file, and every port's slack must equal that of the
+project's constraints within 1 ps (within 0.005 ps in every file from the layout of run 38).
+Each plain file is then read by the open timer alone, with the hand-off netlist, parasitics and
+the corner's libraries, and the step fails on an error, an unknown object, a warning while
+reading or a port without constrained paths.
 
 .. include:: integration_tables.rst
    :start-after: .. BEGIN arrival
@@ -380,15 +445,34 @@ object, a warning while reading or a port without constrained paths.
 Note two limits of the plain files:
 
 - With a reference register, the timer credits an output budget with the clock path that the
-  launching register shares with the reference register inside the block (8 to 25 ps at SS).
-  A register in the SoC shares none of that path, so the true budget outside is tighter than the
-  file's by that credit. The files keep it, so that they time the block as sign-off does.
+  launching register shares with the reference register inside the block. A register in the SoC
+  shares none of that path, so the time left outside the block is shorter than the file's budget
+  by that credit. The files keep it, so that they time the block as sign-off does. The credit was
+  measured on the layout of run 38 as each port's worst slack less its slack with common path
+  pessimism removal off (``prach_port_credit.txt``), and is the same at both grades, in both
+  modes and for setup and hold. The timer gives input budgets no credit, so every input shows 0.
 - Sign-off's own session chose a different reference register on the layout of run 07, so
   the plain files' port slacks lay up to 6.6 ps from sign-off's (``m_axis_tvalid`` hold at SS)
   and mostly within 1.6 ps; this was not measured again on the released layouts. The open timer
-  alone reads the same files up to 8.5 ps away from the layout tool's session on the layout of
-  release 1.2 at SS, 5.2 ps at TT and 3.6 ps at FF (``make views`` of release run 24); on release
-  1.0's layout the largest was ``s_axis_tuser`` hold at SS, 13.4 ps.
+  alone reads the same files up to 3.74 ps away from the layout tool's session at SS, 2.43 ps at
+  TT and 1.83 ps at FF, in the files of both grades and of shift (``make views`` on the build of
+  run 38). On release 1.2's layout these were 8.5, 5.2 and 3.6 ps.
+
+The credit of each output group, in ps, the largest over its bits (run 38):
+
+=====================================================  ====  ====  ====
+outputs                                                SS    TT    FF
+=====================================================  ====  ====  ====
+``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``  14.6  5.1   4.0
+``s_axis_tready``                                      7.6   5.1   4.0
+``scan_out``                                           7.6   24.3  19.0
+=====================================================  ====  ====  ====
+
+The SoC must add the credit to its own side of each output budget, at both grades. For setup,
+its path from the pin to the capturing register must fit in the budget less the credit (485.4 ps
+on ``m_axis_tdata`` at SS). For hold, that path must exceed the capturing register's hold time by
+the credit. Timing through the models needs no such allowance, since their arcs start at the
+``clk`` pin.
 
 Model accuracy
 ~~~~~~~~~~~~~~

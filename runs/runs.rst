@@ -288,7 +288,24 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 0
      - 0 judged deck markers, LVS clean; drop 1.02% VDD, 1.20% VSS
      - 13,125 placed, 5,899 macros
+   * - `16_release_2_0 <16_release_2_0.rst>`_ (68,306 cells), runs 38 (make signoff from an empty build folder) and 39 (--release), at 1000 ps, SIGNOFF PASS
+     - fill, final DEF and GDS
+     - +197.6
+     - 0
+     - +12.6
+     - 0
+     - 0 judged deck markers (31 draws, 311 windows), LVS clean; drop 1.02% VDD, 1.20% VSS
+     - 13,125 placed, 5,899 macros
+   * - `16_release_2_0 <16_release_2_0.rst>`_ (68,306 cells), runs 38 and 40 (--release), at 833 ps, SIGNOFF PASS
+     - fill, final DEF and GDS
+     - +30.6
+     - 0
+     - +12.6
+     - 0
+     - 0 judged deck markers (31 draws, 311 windows), LVS clean; drop 1.22% VDD, 1.44% VSS
+     - 13,125 placed, 5,899 macros
 
 Some sign-off runs built no layout. The power runs of release 1.1 are in "Macro power of release
 1.1", and runs 26 to 31, the default mutant draw and the draws with seeds 1 to 5, in "Mutant
-survivors".
+survivors". From run 32 on, setup is given at the period that the row names, 833 ps where it
+names none.
