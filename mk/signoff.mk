@@ -41,9 +41,9 @@ signoff-run: $(SIGNOFF_INPUTS)
 # DRC DRAWS
 # The deck checks a fifth of the die's windows in each run. Further draws with other seeds, each
 # in its own folder, run side by side (make -j), and the windows of all draws and of the whole
-# run are tallied. Every draw must pass. These seeds, with the whole run's own draw, cover 311 of
+# run are tallied. Every draw must pass. These seeds, with the whole run's own draw, cover 312 of
 # the 345 windows of release 2.0's layout.
-DRC_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12 16 20 21 23 25 28 31 37 49 51 53 58 62 64 79 81 85 87
+DRC_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12 16 20 21 23 25 28 31 37 49 51 53 58 62 64 79 81 85 87 98 101 102
 DRC_THREADS = 4
 DRC_DRAWS = $(SIGNOFF_OUT)/drc_draws
 

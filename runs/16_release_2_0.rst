@@ -226,22 +226,30 @@ DRC draws
 ---------
 
 Sign-off's deck checks 69 of the die's 345 windows in a run, drawn by a seed. Besides run 38's
-own draw, 30 draws with further seeds ran on run 35's build, whose final DEF is run 38's byte
+own draw, 33 draws with further seeds ran on run 35's build, whose final DEF is run 38's byte
 for byte and whose GDS holds the same records once the dates are left out. Every draw passed,
 and ``scripts/drc_coverage.py`` tallies the windows:
 
 .. code-block:: text
 
-   seeds 1 to 12, 16, 20, 21, 23, 25, 28, 31, 37, 49, 51, 53, 58, 62, 64, 79, 81, 85 and 87
-   coverage: 311 of 345 windows (90.1%) in 31 draws
-   never drawn (column, row from the south-west corner, 9.650 x 9.864 um): 0,0 0,1 0,3 0,11 0,12
-   0,13 0,14 1,0 1,1 1,11 4,2 4,11 4,13 4,14 5,0 5,1 5,2 5,11 5,14 6,0 6,4 9,1 9,14 10,0 10,1 10,2
-   10,3 10,10 10,12 10,13 10,14 11,2 15,6 15,8
+   seeds 1 to 12, 16, 20, 21, 23, 25, 28, 31, 37, 49, 51, 53, 58, 62, 64, 79, 81, 85, 87, 98,
+   101 and 102
+   coverage: 312 of 345 windows (90.4%) in 34 draws
+   never drawn (column, row from the south-west corner, 9.650 x 9.864 um): 0,0 0,3 0,11 0,12 0,13
+   0,14 1,0 1,1 1,11 4,2 4,11 4,13 4,14 5,0 5,1 5,2 5,11 5,14 6,0 6,4 9,1 9,14 10,0 10,1 10,2 10,3
+   10,10 10,12 10,13 10,14 11,2 15,6 15,8
    drc coverage: PASS
 
-The seeds are release 1.2's first 28 and the next three of its list. They drew other windows on
-this layout than on release 1.2's, so 27 of them reached 89.0% and three more were needed. The
-34 windows never drawn lie mostly over the bank SRAMs (columns 0 to 10) and at the die's edges.
+The seeds are release 1.2's first 34. They drew other windows on this layout than on release
+1.2's: the first 27 reached 89.0%, seeds 81, 85 and 87 brought the tally to 90.1%, and of 98,
+101 and 102 only the last added a window. The 33 windows never drawn lie mostly over the bank
+SRAMs (columns 0 to 10) and at the die's edges.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of 3e140e3 with no HOME passed its 11 steps in 883 s, among them
+the flow through placement at 833 ps and sign-off's early check at both grades.
 
 Not run or not met
 ------------------

@@ -294,7 +294,7 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 0
      - +12.6
      - 0
-     - 0 judged deck markers (31 draws, 311 windows), LVS clean; drop 1.02% VDD, 1.20% VSS
+     - 0 judged deck markers (34 draws, 312 windows), LVS clean; drop 1.02% VDD, 1.20% VSS
      - 13,125 placed, 5,899 macros
    * - `16_release_2_0 <16_release_2_0.rst>`_ (68,306 cells), runs 38 and 40 (--release), at 833 ps, SIGNOFF PASS
      - fill, final DEF and GDS
@@ -302,7 +302,7 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 0
      - +12.6
      - 0
-     - 0 judged deck markers (31 draws, 311 windows), LVS clean; drop 1.22% VDD, 1.44% VSS
+     - 0 judged deck markers (34 draws, 312 windows), LVS clean; drop 1.22% VDD, 1.44% VSS
      - 13,125 placed, 5,899 macros
 
 Some sign-off runs built no layout. The power runs of release 1.1 are in "Macro power of release
