@@ -61,7 +61,7 @@ $(eval $(call layout_stage,2_4_pdn,2_3_pins.odb,flow/pdn.tcl))
 $(eval $(call layout_stage,2_5_scan,2_4_pdn.odb,))
 $(eval $(call layout_stage,3_1_gplace,2_5_scan.odb,))
 $(eval $(call layout_stage,3_2_scan_chains,3_1_gplace.odb,))
-$(eval $(call layout_stage,3_3_dplace,3_2_scan_chains.odb,tools/hooks/3_3_before_repair.tcl))
+$(eval $(call layout_stage,3_3_dplace,3_2_scan_chains.odb,flow/spares.tcl tools/hooks/3_3_before_repair.tcl))
 
 floorplan: $(BUILD)/2_5_scan.odb
 

@@ -652,6 +652,60 @@ the same word in one cycle return the old word. The design never relies on that 
 Every SRAM input comes from a register, and every SRAM output goes straight into a register. A
 bank read issued in cycle t returns its word in cycle t + 3.
 
+Floorplan
+---------
+
+The die is 221.94 x 147.96 um (3:2), sized at the RTL freeze for 53% starting utilization, and
+stays so for every later release. The eight bank SRAMs stand in pairs on the north and south
+edges, pin edges facing each other across a 14.5 um channel, and the PDP register file stands
+in the middle at 65% of the core width. Samples and scan inputs enter on the west edge, reports
+and scan outputs leave on the east edge, and ``clk``, ``rst_n`` and ``scan_en`` come from the
+north. Signals route on M2 to M7, and the supply grid owns M8 and M9.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 2.1 the layout carries spare cells in its base layers, so that a fix found after
+the masks are made can be wired in metal alone. A late fix of this block is expected to touch a
+few control signals at several places, such as the ten macro clock gates, and a handful of gates
+at each. Each place then needs a small set of logic within a short wire, which sets the number
+of clusters, while the size of one fix sets what a cluster holds.
+
+We place 120 clusters of 14 cells. Every cell is LVT, which serves both a setup repair and, with
+the wires to reach it, a hold repair.
+
+=========================  =====  ==============================================
+cell                       count  use
+=========================  =====  ==============================================
+``INVx2``                  2      inversion, and the select of a multiplexer
+``BUFx2``                  2      buffering and hold delay
+``NAND2x1``, ``NOR2x1``    1, 1   gating
+``AND2x2``, ``OR2x2``      1, 1   gating
+``XOR2x1``                 1      parity and compare
+``AO22x1``                 1      2:1 multiplexer with one inverter (the kit has no multiplexer cell)
+``AOI21x1``, ``OAI21x1``   1, 1   complex gating
+``DFFHQNx1``               1      a new register
+``TIELOx1``                1      ties every input of the cluster low
+=========================  =====  ==============================================
+
+A cluster takes 1.49 um2, and the 120 clusters take 178.5 um2, 1.4% of the standard-cell area
+at placement (12,765 um2), which is inside the 1 to 2% that a late fix is expected to need.
+Each cluster serves about 265 um2 of core on average, a square of 16 um.
+
+The clusters follow the logic. After global placement the core is cut across its longer side
+where the placed cell area splits in the ratio of the clusters on each side, until each region
+holds one cluster, which is set at the placed cell nearest to the region's centre of area. The
+detailed placement then makes the cells legal beside the logic. On the placed layout every
+standard cell has a cluster's tie cell within 28 um (x plus y). Macros and their halos get none.
+
+Every input of a spare, the flip-flop's clock and data included, is tied to the cluster's
+``TIELOx1``, and every output is left open. The cells are named ``spare_cNNN_KIND`` (``NNN`` the
+cluster, ``KIND`` as inv_a, buf_a, nand2, nor2, mux, flop, tie) and the tie nets
+``spare_cNNN_low``, so that reports, cell counts and the sign-off's frozen tables find them by
+name. The gates and tie cells are dont_touch, so no repair sizes, moves or removes them. The
+flip-flops are left free, because the clock tree builder stops on a dont_touch flip-flop, and
+nothing drives them. Cell counts are given without the spares and with them.
+
 Clocking, reset and test
 ------------------------
 

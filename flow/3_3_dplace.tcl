@@ -29,6 +29,22 @@ repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
+
+# SPARE CELLS
+# The spares take free sites near their marks once the logic is legal, and move no other cell.
+source flow/spares.tcl
+set held {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+report_spares $build/reports/3_3_spares.txt
 
 save_stage 3_3_dplace

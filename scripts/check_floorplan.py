@@ -306,7 +306,7 @@ def check_scan(check, design, settings):
     check.expect(int(settings["SCAN_CHAINS"]) == CHAINS, f"the flow stitches {settings['SCAN_CHAINS']} chains, not {CHAINS}")
     masters = {name: component[0] for name, component in design.components.items()}
     flops = {name for name, master in masters.items() if master.startswith("SDFH")}
-    plain = [name for name, master in masters.items() if re.match(r"DFF|SDFL", master)]
+    plain = [name for name, master in masters.items() if re.match(r"DFF|SDFL", master) and not name.startswith("spare_")]
     check.expect(not plain, f"{len(plain)} flops without scan, such as {plain[:3]}")
 
     net_of = {}

@@ -5,7 +5,8 @@ import sys
 from collections import Counter
 
 LIMIT = 0.25
-CELL = re.compile(r"^\s*(\w+_ASAP7_75t_(R|L|SL|SRAM))\s+\S", re.M)
+CELL = re.compile(r"^\s*(\w+_ASAP7_75t_(R|L|SL|SRAM))\s+(\\?\S+)", re.M)
+SPARE = re.compile(r"^\\?spare_")
 # Fill, taps and decap carry no logic, so they count neither way.
 EXCLUDED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
@@ -16,12 +17,15 @@ def main():
     args = parser.parse_args()
 
     flavours = Counter()
+    spares = Counter()
     excluded = 0
-    for cell, flavour in CELL.findall(open(args.netlist).read()):
+    for cell, flavour, name in CELL.findall(open(args.netlist).read()):
         if EXCLUDED.match(cell):
             excluded += 1
         else:
             flavours[flavour] += 1
+            if SPARE.match(name):
+                spares[flavour] += 1
     total = sum(flavours.values())
     if total == 0:
         print(f"FAIL no standard cells in {args.netlist}")
@@ -31,6 +35,10 @@ def main():
     counts = ", ".join(f"{flavour} {flavours[flavour]}" for flavour in ("R", "L", "SL", "SRAM") if flavours[flavour])
     print(f"standard cells: {total} ({counts}); {excluded} tap, fill and decap cells left out")
     print(f"SLVT share: {100 * share:.2f}% (limit {100 * LIMIT:.0f}%)")
+    if spares:
+        logic = total - sum(spares.values())
+        print(f"of which spare cells: {sum(spares.values())}; without them {logic} cells, "
+              f"SLVT share {100 * (flavours['SL'] - spares['SL']) / logic:.2f}%")
     if share > LIMIT:
         print("FAIL the SLVT share is over the limit")
         return 1
