@@ -4,6 +4,14 @@ THREADS = 8
 
 # The layout is closed at the faster grade's period (ps) and judged at both.
 PERIOD = 833
+
+# SIGNED LAYOUT
+# Sign-off, the project's own checks and the views judge release 2.1's layout, which is the
+# base's with the metal-only fix ECO 1 (SIGNED = eco1, built in its own folder). SIGNED = base
+# judges the base's layout with the base's configurations.
+SIGNED = eco1
+LAYOUT := $(if $(filter base,$(SIGNED)),$(BUILD),$(BUILD)_$(SIGNED))
+CONFIG_TAG := $(if $(filter base,$(SIGNED)),,_$(SIGNED))
 PYTHON = python3
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -106,7 +114,8 @@ check-clock-tree: $(BUILD)/4_1_cts.odb
 	@$(call clock_check,$(BUILD)/4_1_cts.def,,$(SDC),$(BUILD)/reports/4_2_clock_tree.txt); \
 	  status=$$?; cat $(BUILD)/reports/4_2_clock_tree.txt; exit $$status
 
-check-routed-clock-tree: $(BUILD)/6_final.def
+check-routed-clock-tree: private BUILD := $(LAYOUT)
+check-routed-clock-tree: $(LAYOUT)/6_final.def $(LAYOUT)/6_1_fill.spef
 	@$(call clock_check,$(BUILD)/6_final.def,$(BUILD)/6_1_fill.spef,$(SDC),$(BUILD)/reports/6_2_clock_tree.txt); \
 	  status=$$?; cat $(BUILD)/reports/6_2_clock_tree.txt; exit $$status
 
@@ -203,6 +212,7 @@ early: $(BUILD)/3_3_dplace.odb
 # unconstrained endpoint, an illegal macro or an open supply stops it.
 flow-ci: check-floorplan check-floorplan-fails
 
+include mk/eco.mk
 include mk/ci.mk
 include mk/signoff.mk
 include mk/docs.mk

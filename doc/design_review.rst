@@ -6,7 +6,8 @@ found is listed below with its fix and the test or run that covers it. Rows D1 a
 second reading of the plan, after the specification had been written. Row D3 is a defect of
 release 1.0, found by a sweep of the reference model after release and fixed in release 1.1.
 Row D4 comes from release 1.1's power runs and is fixed in release 1.2. Row S1 comes from the
-1.2 GHz speed grade of release 2.0.
+1.2 GHz speed grade of release 2.0, and row E1 from release 2.0's scan shift, fixed in release
+2.1 by a metal-only ECO.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +152,18 @@ Row D4 comes from release 1.1's power runs and is fixed in release 1.2. Row S1 c
      - Run 32's endpoint table by unit and path class; ``make signoff`` in both configurations;
        the SLVT share script; the locked bench with every case unchanged, its power runs at both
        periods.
+   * - E1
+     - Release 2.0 in scan shift: a macro is clocked on every shift edge on which its enable
+       register, a scan flop, holds a 1. With every enable register loaded with a 1, the scan
+       shift simulation of release 2.0's netlist counts 134 to 3,249 rising edges on each of the
+       ten macro clock pins while ``scan_en`` is high, so shift writes shifted data at shifting
+       addresses into the memories and clocks up to nine macros at the shift rate.
+     - medium
+     - ECO 1 (release 2.1): each macro clock gate's enable becomes its enable register and not
+       ``scan_en``, from a spare NOR2 of the register's inverted output and a ``scan_en`` net,
+       wired on M1 to M5 alone. Functional mode and capture are as before (specification, Macro
+       clocks and Spare cells).
+     - The scan shift macro clock check on the fix's final netlist (no edge while ``scan_en`` is
+       high, and a capture edge clocks exactly the macros whose enable register holds a 1),
+       failing on the base's netlist; the proof of the fix's netlist against the patched RTL;
+       sign-off of the fix at both grades with its frozen tables.

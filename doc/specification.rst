@@ -761,12 +761,15 @@ macro does nothing on an edge with its enable low, so the gates change no data a
   only if an access was registered before it, and never again until reset ends. A write so
   registered lands in the array. A bank read so registered is dropped, because the read data
   register is not loaded after a reset edge, and ``rdata`` keeps the word of the read before.
-- Scan shift. The macro gates' test pins are tied low. A macro is clocked in shift on the edges
-  where its enable register, a scan flop, holds a 1, so shift can write shifted data into the
-  memories. Opening the gates with ``scan_en`` would clock every macro on every shift edge, and
-  closing them in shift would need ``scan_en`` at the PDP wrapper and would leave the gates'
-  enable paths untimed in the shift mode. No memory contents are kept across a scan test, and
-  the reports after a reset do not depend on them.
+- Scan shift. The macro gates' test pins are tied low, and from release 2.1 each gate's enable is
+  its enable register and not ``scan_en``, so no macro clock pin toggles while ``scan_en`` is 1
+  and shift never writes the memories. The shift mode does not hold ``scan_en`` constant, so the
+  paths from ``scan_en`` to the gates' enables are timed at every corner like the rest. Release
+  2.0 and earlier clocked a macro in shift on every edge where its enable register, a scan flop,
+  held a 1, which wrote shifted data at shifting addresses into the memories. Release 2.1 closes
+  that with a metal-only fix (ECO 1) on its base layout, which is release 2.0's with spare cells
+  added (Spare cells). No memory contents are kept across a scan test, and the reports after a reset do not
+  depend on them.
 - Capture. ``scan_en`` is 0 and each gate follows its enable register, so a capture edge clocks
   exactly the macros whose enable register was loaded with a 1.
 

@@ -76,11 +76,12 @@ check-mutant-proofs-fails:
 check-scripts-fail: check-mutant-proofs-fails
 
 # The RTL is frozen, so coverage runs beside the mutants. The partial verdict is the best that
-# a run with --only can give, and anything else fails.
+# a run with --only can give, and anything else fails. The RTL judged is the signed layout's,
+# which for release 2.1 is the base's with the fix's patches.
 CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
-ci-function:
+ci-function: $(if $(CONFIG_TAG),eco-rtl)
 	@mkdir -p $(CI_LOGS)
-	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) --out $(CI_LOGS)/function -j $(THREADS) \
+	signoff run signoff/$(DESIGN)$(CONFIG_TAG).toml -D build=$(LAYOUT) --only $(CI_FUNCTION_CHECKS) --out $(CI_LOGS)/function -j $(THREADS) \
 	  > $(CI_LOGS)/function.txt 2>&1; status=$$?; cat $(CI_LOGS)/function.txt; \
 	  test $$status -eq 0 && tail -n 1 $(CI_LOGS)/function.txt | grep -q "^SIGNOFF PARTIAL"
 

@@ -1,6 +1,6 @@
 # README PICTURE
 # The README carries a small copy of the latest layout picture, reduced to a few colours.
-README_PICTURE_SOURCE ?= $(BUILD)/$(DESIGN)_routed.png
+README_PICTURE_SOURCE ?= $(LAYOUT)/$(DESIGN)_routed.png
 
 .PHONY: doc-picture doc-picture-compare doc-picture-compare-1-1 doc-picture-compare-1-2
 doc-picture: $(README_PICTURE_SOURCE)
@@ -24,16 +24,16 @@ doc-picture-compare-1-2: doc/$(DESIGN)_layout.png
 
 # INTEGRATION TABLES
 # The tables of the integration notes come from the abstract, the final DEF and netlist, the
-# routed clock-tree check and the three power runs. BUILD and SIGNOFF_OUT point them at another
+# routed clock-tree check and the three power runs. LAYOUT and SIGNOFF_OUT point them at another
 # layout, and INTEGRATION_RUN names the run that made it, since every table must say so.
-INTEGRATION_LEF = $(BUILD)/views/$(DESIGN).lef
+INTEGRATION_LEF = $(LAYOUT)/views/$(DESIGN).lef
 INTEGRATION_DEF = $(FINAL_DEF)
 INTEGRATION_NETLIST = $(FINAL_NETLIST)
-INTEGRATION_CLOCKS = $(BUILD)/reports/6_2_clock_tree.txt
+INTEGRATION_CLOCKS = $(LAYOUT)/reports/6_2_clock_tree.txt
 INTEGRATION_POWER = '1.2 GHz=$(SIGNOFF_OUT)/1g2' --power '1.0 GHz=$(SIGNOFF_OUT)' \
-  --drop '1.2 GHz=$(SIGNOFF_OUT)/$(DESIGN)_1g2/report.json' --drop '1.0 GHz=$(SIGNOFF_OUT)/$(DESIGN)/report.json'
-INTEGRATION_ACCURACY = $(BUILD)/views/$(DESIGN)_accuracy.txt
-INTEGRATION_ARRIVAL = $(BUILD)/views/$(DESIGN)_clock_arrival.txt
+  --drop '1.2 GHz=$(SIGNOFF_OUT)/$(DESIGN)_1g2$(CONFIG_TAG)/report.json' --drop '1.0 GHz=$(SIGNOFF_OUT)/$(DESIGN)$(CONFIG_TAG)/report.json'
+INTEGRATION_ACCURACY = $(LAYOUT)/views/$(DESIGN)_accuracy.txt
+INTEGRATION_ARRIVAL = $(LAYOUT)/views/$(DESIGN)_clock_arrival.txt
 INTEGRATION_RUN =
 INTEGRATION_TABLES = doc/integration_tables.rst
 INTEGRATION_CASES = tests/cases/integration_tiny

@@ -1,14 +1,14 @@
 include tools/sim.mk
 
-SIGNOFF_OUT = build/signoff
+SIGNOFF_OUT = build/signoff/$(SIGNED)
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
 SCRIPT_CASES = $(SIGNOFF_OUT)/cases
 
 # The sign-off configuration reads the final DEF; the netlist is written from the same database.
-FINAL_DEF = $(BUILD)/6_final.def
-FINAL_NETLIST = $(BUILD)/6_final.v
-SYNTH_NETLIST = $(BUILD)/1_synth.v
-SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_NETLIST) $(BUILD)/6_final.gds
+FINAL_DEF = $(LAYOUT)/6_final.def
+FINAL_NETLIST = $(LAYOUT)/6_final.v
+SYNTH_NETLIST = $(LAYOUT)/1_synth.v
+SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_NETLIST) $(LAYOUT)/6_final.gds
 
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS = sim/fakeram_256x64.v sim/fakeregfile_128x64.v
@@ -17,24 +17,25 @@ POWER_RUNS = workload halfload idle
 .PHONY: signoff signoff-run signoff-power $(addprefix signoff-power-,$(POWER_RUNS))
 .PHONY: check-scan check-four-state check-vt-share check-utilization check-power-ratios check-scripts-fail \
   check-final-equivalence equivalence-case check-equivalence-fails report-hold-buffers report-worst-paths \
-  report-macro-power check-macro-power-fails report-gate-enables check-gate-enables-fails report-threshold-power
+  report-macro-power check-macro-power-fails report-gate-enables check-gate-enables-fails report-threshold-power \
+  check-scan-macro-clocks check-scan-macro-clocks-fails
 
 # SPEED GRADES
-# One layout is judged at two clocks, 1.0 GHz (signoff/prach.toml) and 1.2 GHz
-# (signoff/prach_1g2.toml). GRADE picks the configuration of the steps that depend on the
-# period, and GRADE_OUT its folder. The flow's own PERIOD stays as it is, so that no layout
-# stage is redone for a grade.
-GRADES = $(DESIGN) $(DESIGN)_1g2
-GRADE = $(DESIGN)
-GRADE_PERIOD = $(if $(filter %_1g2,$(GRADE)),833,1000)
-GRADE_OUT = $(if $(filter %_1g2,$(GRADE)),$(SIGNOFF_OUT)/1g2,$(SIGNOFF_OUT))
-GRADE_BENCH = $(if $(filter %_1g2,$(GRADE)), +period_ns=0.833)
+# One layout is judged at two clocks, 1.0 GHz (signoff/prach_eco1.toml, or signoff/prach.toml for
+# the base) and 1.2 GHz (signoff/prach_1g2_eco1.toml, or signoff/prach_1g2.toml). GRADE picks the
+# configuration of the steps that depend on the period, and GRADE_OUT its folder. The flow's own
+# PERIOD stays as it is, so that no layout stage is redone for a grade.
+GRADES = $(DESIGN)$(CONFIG_TAG) $(DESIGN)_1g2$(CONFIG_TAG)
+GRADE = $(DESIGN)$(CONFIG_TAG)
+GRADE_PERIOD = $(if $(findstring _1g2,$(GRADE)),833,1000)
+GRADE_OUT = $(if $(findstring _1g2,$(GRADE)),$(SIGNOFF_OUT)/1g2,$(SIGNOFF_OUT))
+GRADE_BENCH = $(if $(findstring _1g2,$(GRADE)), +period_ns=0.833)
 
 # WHOLE RUN
 # Only SIGNOFF PASS passes. OPEN exits 0, but leaves misses on the pending list.
 signoff-run: $(SIGNOFF_INPUTS)
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$(GRADE).toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT)/$(GRADE) > $(SIGNOFF_OUT)/$(GRADE).txt 2>&1; \
+	signoff run signoff/$(GRADE).toml -D build=$(LAYOUT) -j $(THREADS) --out $(SIGNOFF_OUT)/$(GRADE) > $(SIGNOFF_OUT)/$(GRADE).txt 2>&1; \
 	  status=$$?; tail -n 40 $(SIGNOFF_OUT)/$(GRADE).txt; \
 	  test $$status -eq 0 && tail -n 1 $(SIGNOFF_OUT)/$(GRADE).txt | grep -q "^SIGNOFF PASS"
 
@@ -48,19 +49,20 @@ DRC_THREADS = 4
 DRC_DRAWS = $(SIGNOFF_OUT)/drc_draws
 
 .PHONY: drc-draws
-$(addprefix $(DRC_DRAWS)/seed_,$(DRC_SEEDS)): $(DRC_DRAWS)/seed_%: $(BUILD)/6_final.gds $(FINAL_DEF)
+$(addprefix $(DRC_DRAWS)/seed_,$(DRC_SEEDS)): $(DRC_DRAWS)/seed_%: $(LAYOUT)/6_final.gds $(FINAL_DEF)
 	@mkdir -p $(DRC_DRAWS)
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --only drc --seed $* -j $(DRC_THREADS) --out $@ > $@.txt 2>&1; \
+	signoff run signoff/$(DESIGN)$(CONFIG_TAG).toml -D build=$(LAYOUT) --only drc --seed $* -j $(DRC_THREADS) --out $@ > $@.txt 2>&1; \
 	  status=$$?; tail -n 3 $@.txt; test $$status -eq 0 && tail -n 1 $@.txt | grep -q "^SIGNOFF PARTIAL"
 
-drc-draws: $(addprefix $(DRC_DRAWS)/seed_,$(DRC_SEEDS))
-	@$(PYTHON) scripts/drc_coverage.py $(SIGNOFF_OUT)/$(DESIGN) $^ --def $(FINAL_DEF) \
+drc-draws: $(addprefix $(DRC_DRAWS)/seed_,$(DRC_SEEDS)) | $(if $(CONFIG_TAG),$(LAYOUT)/reports/masks.txt)
+	@$(PYTHON) scripts/drc_coverage.py $(SIGNOFF_OUT)/$(DESIGN)$(CONFIG_TAG) $^ --def $(FINAL_DEF) \
+	  $(if $(CONFIG_TAG),--required $(LAYOUT)/reports/eco_windows.txt) \
 	  > $(SIGNOFF_OUT)/drc_coverage.txt; status=$$?; cat $(SIGNOFF_OUT)/drc_coverage.txt; exit $$status
 
 # POWER RUNS
 $(addprefix signoff-power-,$(POWER_RUNS)): signoff-power-%: $(SIGNOFF_INPUTS)
 	@mkdir -p $(GRADE_OUT)
-	signoff run signoff/$(GRADE).toml -D build=$(BUILD) --only power -D 'workload=test=$*$(GRADE_BENCH)' -j $(THREADS) --out $(GRADE_OUT)/power_$* \
+	signoff run signoff/$(GRADE).toml -D build=$(LAYOUT) --only power -D 'workload=test=$*$(GRADE_BENCH)' -j $(THREADS) --out $(GRADE_OUT)/power_$* \
 	  > $(GRADE_OUT)/power_$*.txt 2>&1; status=$$?; tail -n 15 $(GRADE_OUT)/power_$*.txt; exit $$status
 
 # The runs go one after another, because each simulates the whole netlist.
@@ -97,6 +99,34 @@ check-scan: $(FINAL_NETLIST)
 	$(PYTHON) scripts/scan_shift.py $< --cell-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
 	  --work $(SIGNOFF_OUT)/scan --simulator "$(call simulate,prach_scan_tb,1)"
 
+# MACRO CLOCKS IN SCAN SHIFT
+# No macro clock pin may rise while scan_en is high, and one capture edge must clock exactly the
+# macros whose enable register holds a 1.
+SCAN_MACRO_NETLIST = $(FINAL_NETLIST)
+
+# scan_macro_clocks NETLIST, WORK
+scan_macro_clocks = $(PYTHON) scripts/scan_macro_clocks.py $(1) --cell-models $(CELL_MODELS) \
+  --macro-models $(MACRO_MODELS) --work $(2) --simulator "$(call simulate,prach_scan_macro_tb,1)"
+
+check-scan-macro-clocks: $(SCAN_MACRO_NETLIST)
+	$(call scan_macro_clocks,$<,$(SIGNOFF_OUT)/scan_macro_clocks)
+
+# The base's final netlist has macro clock gates that scan_en does not hold shut, so the check
+# must fail there on edges in shift alone.
+SCAN_WEAK_NETLIST = $(BUILD)/6_final.v
+SCAN_WEAK_OUT = $(SIGNOFF_OUT)/scan_macro_weak
+
+check-scan-macro-clocks-fails: $(SCAN_WEAK_NETLIST)
+	@mkdir -p $(SCAN_WEAK_OUT)
+	@$(call scan_macro_clocks,$(SCAN_WEAK_NETLIST),$(SCAN_WEAK_OUT)) > $(SCAN_WEAK_OUT)/result.txt 2>&1; \
+	  status=$$?; cat $(SCAN_WEAK_OUT)/result.txt; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL .*: [1-9][0-9]* rising edges in scan shift" $(SCAN_WEAK_OUT)/result.txt \
+	    && ! grep -q "^FAIL .* at capture" $(SCAN_WEAK_OUT)/result.txt; then \
+	    echo "scan_macro_clocks: failed on the netlist before the fix, as it must"; \
+	  else \
+	    echo "scan_macro_clocks: did not fail on the netlist before the fix as it must"; exit 1; \
+	  fi
+
 check-four-state:
 	$(PYTHON) scripts/four_state.py --models $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS) \
 	  --work $(SIGNOFF_OUT)/fourstate --simulator "$(call simulate,prach_fourstate_tb,1)"
@@ -109,8 +139,19 @@ check-vt-share: $(FINAL_NETLIST)
 # against the placed one, register by register. The direct proof of the final netlist against
 # the RTL ends without an answer, because its search finds no relation between the registers
 # within the budget. An undecided proof fails.
+ifeq ($(SIGNED),base)
 check-final-equivalence: equivalence $(FINAL_NETLIST) $(BUILD)/3_5_placed.v
 	$(call run_netlist_equivalence,$(SIGNOFF_OUT)/equivalence,$(BUILD)/3_5_placed.v,$(FINAL_NETLIST),scan_out,scan_en)
+else
+# The fix's netlist is proved against its patched RTL in the same two steps: the base's placed
+# netlist against the patched RTL, and the fix's final netlist against that placed netlist.
+# With scan_en held at 0 the patches change no function, so the first proof is the base's own
+# against the new reference.
+check-final-equivalence: private RTL_FILES := $(ECO_RTL_FILES)
+check-final-equivalence: $(ECO_BUILD)/design.json $(BUILD)/3_5_placed.v $(BUILD)/1_synth.v $(FINAL_NETLIST)
+	$(call run_equivalence,$(SIGNOFF_OUT)/equivalence_rtl,$(BUILD)/3_5_placed.v,$(BUILD)/reports/synth_stages,scan_out,scan_en)
+	$(call run_netlist_equivalence,$(SIGNOFF_OUT)/equivalence,$(BUILD)/3_5_placed.v,$(FINAL_NETLIST),scan_out,scan_en)
+endif
 
 # The proof must fail on a netlist whose gate differs from the golden one.
 equivalence-case:
@@ -131,7 +172,8 @@ WORST_SPEF = $(SIGNOFF_OUT)/$(GRADE)/parasitics
 WORST_RUNS = func_SS_setup func_FF_hold shift_FF_hold
 worst_word = $(word $(2),$(subst _, ,$(1)))
 
-$(WORST)/%.rpt: $(BUILD)/6_1_fill.odb flow/worst_paths.tcl
+$(WORST)/%.rpt: private BUILD := $(LAYOUT)
+$(WORST)/%.rpt: $(LAYOUT)/6_1_fill.odb flow/worst_paths.tcl
 	@mkdir -p $(WORST)
 	@$(call run_layout_script,flow/worst_paths.tcl,worst_$*,PERIOD=$(GRADE_PERIOD) WORST_MODE=$(call worst_word,$*,1) \
 	  WORST_CORNER=$(call worst_word,$*,2) WORST_CHECK=$(call worst_word,$*,3) \
@@ -147,6 +189,7 @@ GATE_RUNS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner
 gate_check = $(call run_layout_script,scripts/gate_enables.tcl,$(notdir $(basename $(5))),\
   PERIOD=$(GRADE_PERIOD) GATE_DEF=$(1) GATE_SDC=$(2) GATE_SPEF=$(3) GATE_CORNER=$(4) GATE_REPORT=$(5))
 
+$(WORST)/gates_%.rpt: private BUILD := $(LAYOUT)
 $(WORST)/gates_%.rpt: GATE_SDC = constraints/$(call worst_word,$*,1).sdc
 $(WORST)/gates_%.rpt: GATE_CORNER = $(call worst_word,$*,2)
 $(WORST)/gates_%.rpt: $(FINAL_DEF) scripts/gate_enables.tcl flow/macro_clocks.tcl
@@ -209,6 +252,8 @@ check-scripts-fail: check-clock-tree-fails check-equivalence-fails
 	  --check hold --title short --count 1 --against tests/cases/worst_paths_signoff.rpt,^FAIL .*differs by +2.05 ps)
 	$(call expect_failure,drc_coverage,$(PYTHON) scripts/drc_coverage.py tests/cases/drc_draw_failed \
 	  --def tests/cases/utilization_square.def,^FAIL tests/cases/drc_draw_failed: drc is fail)
+	$(call expect_failure,drc_required,$(PYTHON) scripts/drc_coverage.py tests/cases/drc_draw_failed \
+	  --def tests/cases/utilization_square.def --required tests/cases/drc_required_windows.txt,^FAIL 1 required windows were never drawn)
 	$(call expect_failure,endpoint_table,$(PYTHON) scripts/endpoint_table.py tests/cases/endpoints_short.tsv \
 	  --under 30,^FAIL tests/cases/endpoints_short.tsv reaches 0 ps)
 	$(PYTHON) scripts/threshold_power.py --run "cases:$(THRESHOLD_CASES)/good/idle:$(THRESHOLD_CASES)/good/halfload:$(THRESHOLD_CASES)/good/workload" \
@@ -231,19 +276,26 @@ check-scripts-fail: check-clock-tree-fails check-equivalence-fails
 # The cases keep only the macro rows of the instance tables.
 MACRO_PINS_1_1 = $(POWER_CASES)/macro_pins_1_1
 
-check-scripts-fail: check-macro-power-fails
+check-scripts-fail: check-macro-power-fails check-scan-macro-clocks-fails check-eco-masks-fails
 
 check-macro-power-fails:
 	$(call expect_failure,macro_power,$(PYTHON) scripts/macro_power.py --idle $(MACRO_PINS_1_1)/idle \
 	  --half $(MACRO_PINS_1_1)/halfload --full $(MACRO_PINS_1_1)/workload --macro-rows-only --check-pulses \
 	  --out $(SCRIPT_CASES)/macro_power.rst,^FAIL u_banks/u_set_a_0.u_ram/clk: 109998 rising edges)
 
+# BASE SIGN-OFF
+# The base layout's own whole sign-off run at both grades, in build/signoff/base.
+.PHONY: signoff-base
+signoff-base:
+	@status=0; for grade in $(DESIGN) $(DESIGN)_1g2; do \
+	  $(MAKE) --no-print-directory signoff-run SIGNED=base GRADE=$$grade || status=1; done; exit $$status
+
 # SIGN-OFF
 # Every step runs, each with its own log, and the target fails at the end if one of them failed.
 # The steps that depend on the period run once for each grade.
 GRADE_STEPS = signoff-run signoff-power check-power-ratios report-macro-power report-worst-paths report-gate-enables
-SIGNOFF_STEPS = report-threshold-power check-routed-clock-tree check-scan check-four-state check-vt-share \
-  check-utilization check-final-equivalence report-hold-buffers
+SIGNOFF_STEPS = report-threshold-power check-routed-clock-tree check-scan check-scan-macro-clocks check-four-state \
+  check-vt-share check-utilization check-final-equivalence report-hold-buffers $(if $(CONFIG_TAG),eco-masks)
 
 # signoff_step TARGET, GRADE
 define signoff_step

@@ -1,11 +1,11 @@
-VIEWS = $(BUILD)/views
-VIEW_WORK = $(BUILD)/views_work
+VIEWS = $(LAYOUT)/views
+VIEW_WORK = $(LAYOUT)/views_work
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
-FINAL_SPEF = $(BUILD)/6_1_fill.spef
+FINAL_SPEF = $(LAYOUT)/6_1_fill.spef
 SIGNOFF_HELPER = /opt/signoff/sdc.tcl
 OPEN_TIMER = sta
-VIEW_LAYOUT_INPUTS = $(BUILD)/6_1_fill.odb $(FINAL_SPEF) $(SIGNOFF_HELPER) $(LAYOUT_COMMON)
+VIEW_LAYOUT_INPUTS = $(LAYOUT)/6_1_fill.odb $(FINAL_SPEF) $(SIGNOFF_HELPER) $(LAYOUT_COMMON)
 
 # Each mode's models and the input that the mode holds constant
 VIEW_MODEL_func = $(DESIGN)
@@ -59,11 +59,17 @@ VIEW_HELD_ARGUMENT = --held $(foreach mode,$(VIEW_MODES),$(mode):$(VIEW_HELD_$(m
 
 .PHONY: views check-views check-views-fails
 
+# The views are written from the signed layout, so each session loads that layout's folder.
+$(VIEWS)/%: private BUILD := $(LAYOUT)
+$(VIEW_WORK)/%: private BUILD := $(LAYOUT)
+
+ifeq ($(SIGNED),base)
 $(FINAL_SPEF): $(BUILD)/6_1_fill.odb
 	@test -f $@
+endif
 
 # COPIES
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
+$(VIEWS)/$(DESIGN).gds: $(LAYOUT)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -73,7 +79,7 @@ $(VIEWS)/$(DESIGN).spef: $(FINAL_SPEF)
 
 # ABSTRACT AND NETLIST
 # The session loads the layout with the functional constraints, whose period changes nothing here.
-$(eval $(call stamp,views_abstract,$(BUILD)/6_1_fill.odb flow/views_abstract.tcl $(LAYOUT_COMMON),$(call view_period,func)))
+$(eval $(call stamp,views_abstract,$(LAYOUT)/6_1_fill.odb flow/views_abstract.tcl $(LAYOUT_COMMON),$(call view_period,func)))
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_layout.v &: $(BUILD)/stamps/views_abstract
 	@mkdir -p $(VIEWS)
 	@$(call run_layout_script,flow/views_abstract.tcl,views_abstract,VIEWS=$(VIEWS) VIEW_NAME=$(DESIGN) \

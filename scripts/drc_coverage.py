@@ -15,6 +15,7 @@ parser.add_argument("--def", dest="def_file", type=Path, required=True, help="th
 parser.add_argument("--grid", nargs=2, type=int, default=[23, 15], metavar=("COLUMNS", "ROWS"),
                     help="the windows that the deck samples from")
 parser.add_argument("--min-coverage", type=float, default=90.0, help="percent of the windows")
+parser.add_argument("--required", type=Path, help="file of windows that every tally must cover, one 'column,row' a line")
 args = parser.parse_args()
 
 failures = []
@@ -127,6 +128,27 @@ print("never drawn (column, row from the south-west corner, "
       f"{pitch_x:.3f} x {pitch_y:.3f} um): " + (" ".join(f"{c},{r}" for c, r in missing) or "none"))
 if share < args.min_coverage:
     fail(f"the draws cover {share:.1f}% of the windows, below {args.min_coverage:.0f}%")
+
+# REQUIRED WINDOWS
+# Such as those that hold a fix's wires, each of which must have been drawn.
+if args.required:
+    if not args.required.is_file():
+        fail(f"{args.required} is missing")
+    else:
+        required = set()
+        for line in args.required.read_text().split():
+            found = re.fullmatch(r"(\d+),(\d+)", line)
+            if not found:
+                fail(f"{args.required}: cannot read {line!r}")
+                continue
+            required.add((int(found.group(1)), int(found.group(2))))
+        if not required:
+            fail(f"{args.required} names no window")
+        unreached = sorted(required - set(covered))
+        print(f"required windows: {len(required) - len(unreached)} of {len(required)} drawn; never drawn: "
+              + (" ".join(f"{c},{r}" for c, r in unreached) or "none"))
+        if unreached:
+            fail(f"{len(unreached)} required windows were never drawn")
 
 if failures:
     print(f"{len(failures)} failures")

@@ -37,7 +37,9 @@ def read_netlist(path):
     return instances, aliases
 
 
-def trace_chains(instances, aliases):
+# places, where given, gets each scan flop's chain, its place counted from scan_out (1 is the
+# last flop) and the inversions between its QN and scan_out.
+def trace_chains(instances, aliases, places=None):
     drivers = {}
     for name, (cell, pins) in instances.items():
         if cell.startswith("SDFH"):
@@ -82,6 +84,8 @@ def trace_chains(instances, aliases):
                     break
                 chained.add(name)
                 length += 1
+                if places is not None:
+                    places[name] = (chain, length, inversions)
                 inversions += 1
                 net = pins.get("SI", "")
             else:
@@ -135,6 +139,24 @@ def write_aliases(path, cells, models):
     return missing
 
 
+# The cells' model files, the flavour wrappers and the macro models come ahead of the sources.
+# Cells that have no model are returned.
+def write_file_list(path, instances, models, macro_models, sources, options=()):
+    cells = {cell for cell, pins in instances.values()}
+    used = {models[cell][0] for cell in cells if cell in models}
+    for cell in cells:
+        twin = re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", cell)
+        if twin in models:
+            used.add(models[twin][0])
+    alias_file = os.path.join(os.path.dirname(path), "cell_flavours.v")
+    missing = write_aliases(alias_file, cells - set(models), models)
+    macros = {os.path.splitext(os.path.basename(model))[0] for model in macro_models}
+    with open(path, "w") as handle:
+        for line in list(options) + sorted(used) + [alias_file] + list(macro_models) + list(sources):
+            handle.write(line + "\n")
+    return [cell for cell in missing if cell not in macros]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="netlist with stitched chains")
@@ -163,24 +185,12 @@ def main():
             handle.write(f"{(parity << 20) | length:06x}\n")
 
     # FILE LIST
-    models = read_models(args.cell_models)
-    cells = {cell for cell, pins in instances.values()}
-    used = {models[cell][0] for cell in cells if cell in models}
-    for cell in cells:
-        twin = re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", cell)
-        if twin in models:
-            used.add(models[twin][0])
-    alias_file = os.path.join(args.work, "cell_flavours.v")
-    missing = write_aliases(alias_file, cells - set(models), models)
-    macros = {os.path.splitext(os.path.basename(path))[0] for path in args.macro_models}
-    missing = [cell for cell in missing if cell not in macros]
+    file_list = os.path.join(args.work, "files.f")
+    missing = write_file_list(file_list, instances, read_models(args.cell_models), args.macro_models,
+                              [args.netlist, BENCH])
     if missing:
         print(f"FAIL no model for {', '.join(missing)}")
         return 1
-    file_list = os.path.join(args.work, "files.f")
-    with open(file_list, "w") as handle:
-        for path in sorted(used) + [alias_file] + args.macro_models + [args.netlist, BENCH]:
-            handle.write(path + "\n")
 
     # SHIFT
     cycles = max(length for length, parity in chains) + MARGIN
