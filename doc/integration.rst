@@ -77,6 +77,19 @@ pitches, so its origin must be moved by that much.
 The abstract states no SYMMETRY, so a placer that honours it may offer N alone. The copies are
 best placed and fixed by hand in the SoC's floorplan.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.1 the block carries 120 clusters of spare cells in its base layers, for fixes
+after the masks are made (specification, Spare cells). Each cluster holds two inverters, two
+buffers, a NAND2, NOR2, AND2, OR2 and XOR2, an AO22 (a 2:1 multiplexer with one of the
+inverters), an AOI21, an OAI21 and a flip-flop, all LVT, with every input tied low by the
+cluster's own ``TIELOx1``. The clusters follow the placed logic, one per region of equal cell
+area, so every standard cell has one within 29 um. They are named ``spare_cNNN_KIND`` and appear
+in the hand-off netlist with their outputs open. They take 178.5 um2 and draw only leakage.
+ECO 1 uses ten of the NOR2s (Scan), which leaves 110 clusters whole and the NOR2 of ten others
+in use.
+
 Keep-out and routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -295,9 +308,12 @@ Scan
 
 In scan shift ``scan_en`` is 1 and ``rst_n`` is held high, and the 16 chains shift from
 ``scan_in[i]`` to ``scan_out[i]`` on each rising edge of ``clk``. ``scan_en`` also opens every
-clock gate of the registers. An SRAM clock pin pulses in shift only on the edges where its enable
-register holds a 1 (specification, Macro clocks), so shift can write into the SRAMs. In functional
-operation ``scan_en`` must be 0, and ``scan_out`` carries no function. The chains are stitched in
+clock gate of the registers, and from release 2.1 it holds every SRAM clock gate shut, so no SRAM
+clock pin pulses in shift and shift leaves the SRAMs as they are. A capture edge with ``scan_en``
+low clocks exactly the SRAMs whose enable register holds a 1 (specification, Macro clocks).
+Release 2.0 and earlier clocked an SRAM in shift on every edge where its enable register held a
+1, so shift wrote into the SRAMs. In functional operation ``scan_en`` must be 0, and
+``scan_out`` carries no function. The chains are stitched in
 the layout once the clock tree is built: the flops are grouped by the clock net at their clock pin,
 the groups are dealt to the chains from south to north, and each chain runs west to east through
 its groups.

@@ -8,7 +8,7 @@ ECO_BUILD := $(BUILD)_$(ECO)
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_RTL_FILES := $(addprefix $(ECO_BUILD)/,$(RTL_FILES))
 
-.PHONY: eco eco-rtl eco-masks check-eco-masks-fails
+.PHONY: eco eco-rtl eco-masks check-eco-endpoints check-eco-masks-fails
 
 # PATCHED RTL
 $(eval $(call stamp,$(ECO)_rtl,design.json $(RTL_FILES) $(ECO_PATCHES),))
@@ -69,6 +69,27 @@ $(ECO_TIMING): $(ECO_BUILD)/reports/6_1_fill_%.txt: $(ECO_BUILD)/6_1_fill.odb fl
 	  REPORT_WIRES=extracted) || (tail -20 $(BUILD)/logs/6_1_fill_$*_report.log; exit 1)
 	@head -4 $@
 
+# SETUP AGAINST THE BASE
+# Every endpoint under 300 ps at SS on the flow's extraction, on both layouts. One outside the
+# fix that loses more than 2 ps fails; the macro clock gates' enables are the fix's own.
+ECO_ENDPOINT_SLACK = 300
+ECO_OWN_ENDPOINTS = (macro_gate|u_read_gate|u_write_gate)\.u_icg/ENA$$
+
+$(ECO_BUILD)/reports/6_1_fill_endpoints.tsv: private BUILD := $(ECO_BUILD)
+$(ECO_BUILD)/reports/6_1_fill_endpoints.tsv: $(ECO_BUILD)/6_1_fill.odb flow/endpoint_slacks.tcl constraints/func.sdc
+	$(call run_layout_script,flow/endpoint_slacks.tcl,6_1_fill_endpoints,REPORT_STAGE=6_1_fill \
+	  REPORT_WIRES=extracted REPORT_SLACK=$(ECO_ENDPOINT_SLACK) REPORT_FILE=$@) \
+	  || (tail -20 $(BUILD)/logs/6_1_fill_endpoints.log; exit 1)
+
+$(BUILD)/reports/6_1_fill_endpoints.tsv: ENDPOINT_SLACK = $(ECO_ENDPOINT_SLACK)
+
+$(ECO_BUILD)/reports/endpoints_against_base.txt: $(ECO_BUILD)/reports/6_1_fill_endpoints.tsv \
+  $(BUILD)/reports/6_1_fill_endpoints.tsv scripts/compare_endpoints.py
+	$(PYTHON) scripts/compare_endpoints.py $(BUILD)/reports/6_1_fill_endpoints.tsv $< \
+	  --exempt '$(ECO_OWN_ENDPOINTS)' > $@.part; status=$$?; cat $@.part; mv $@.part $@; exit $$status
+
+check-eco-endpoints: $(ECO_BUILD)/reports/endpoints_against_base.txt
+
 # MASKS
 # The two GDS files are compared layer by layer. Every layer that the fix holds must be equal.
 ECO_HELD_LAYERS = M6 M7 M8 M9 V5 V6 V7 V8 V9
@@ -86,4 +107,5 @@ check-eco-masks-fails: $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --held M2,^FAIL held layers changed: M2)
 
 eco: $(ECO_BUILD)/design.json $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.v \
-  $(ECO_TIMING) $(ECO_BUILD)/reports/masks.txt $(ECO_BUILD)/$(DESIGN)_routed.png
+  $(ECO_TIMING) $(ECO_BUILD)/reports/masks.txt $(ECO_BUILD)/reports/endpoints_against_base.txt \
+  $(ECO_BUILD)/$(DESIGN)_routed.png

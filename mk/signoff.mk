@@ -254,6 +254,8 @@ check-scripts-fail: check-clock-tree-fails check-equivalence-fails
 	  --def tests/cases/utilization_square.def,^FAIL tests/cases/drc_draw_failed: drc is fail)
 	$(call expect_failure,drc_required,$(PYTHON) scripts/drc_coverage.py tests/cases/drc_draw_failed \
 	  --def tests/cases/utilization_square.def --required tests/cases/drc_required_windows.txt,^FAIL 1 required windows were never drawn)
+	$(call expect_failure,compare_endpoints,$(PYTHON) scripts/compare_endpoints.py tests/cases/endpoints_base.tsv \
+	  tests/cases/endpoints_lost.tsv,^FAIL 1 endpoints outside the change lost more than 2 ps)
 	$(call expect_failure,endpoint_table,$(PYTHON) scripts/endpoint_table.py tests/cases/endpoints_short.tsv \
 	  --under 30,^FAIL tests/cases/endpoints_short.tsv reaches 0 ps)
 	$(PYTHON) scripts/threshold_power.py --run "cases:$(THRESHOLD_CASES)/good/idle:$(THRESHOLD_CASES)/good/halfload:$(THRESHOLD_CASES)/good/workload" \
@@ -295,7 +297,8 @@ signoff-base:
 # The steps that depend on the period run once for each grade.
 GRADE_STEPS = signoff-run signoff-power check-power-ratios report-macro-power report-worst-paths report-gate-enables
 SIGNOFF_STEPS = report-threshold-power check-routed-clock-tree check-scan check-scan-macro-clocks check-four-state \
-  check-vt-share check-utilization check-final-equivalence report-hold-buffers $(if $(CONFIG_TAG),eco-masks)
+  check-vt-share check-utilization check-final-equivalence report-hold-buffers \
+  $(if $(CONFIG_TAG),eco-masks check-eco-endpoints)
 
 # signoff_step TARGET, GRADE
 define signoff_step

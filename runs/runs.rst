@@ -304,6 +304,46 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 0
      - 0 judged deck markers (34 draws, 312 windows), LVS clean; drop 1.22% VDD, 1.44% VSS
      - 13,125 placed, 5,899 macros
+   * - `17_spare_cell_base <17_spare_cell_base.rst>`_ (68,306 cells), run 41, spares created before the electrical repair
+     - fill, final DEF and GDS
+     - +15.0 (flow)
+     - 0
+     - +13.2 (flow)
+     - 9 edges
+     - not judged
+     - 19,200 with macros, 60% utilization
+   * - `17_spare_cell_base <17_spare_cell_base.rst>`_ (68,306 cells), run 42, spares in free sites after the legal placement
+     - fill, final DEF and GDS
+     - +23.6 (flow)
+     - 0
+     - +13.1 (flow)
+     - 10 edges
+     - not judged
+     - 13,362 placed (178 of them spares), 5,899 macros
+   * - `17_spare_cell_base <17_spare_cell_base.rst>`_ (68,306 cells), run 43, sign-off at 833 ps of run 42's layout, SIGNOFF PASS
+     - fill, final DEF and GDS
+     - +27.0
+     - 0
+     - +12.5
+     - 10 edges
+     - 0 judged deck markers, LVS clean; drop 1.23% VDD, 1.44% VSS
+     - 13,362 placed, 5,899 macros
+   * - `18_eco1_scan_shift <18_eco1_scan_shift.rst>`_ (68,178 cells from the patched RTL), run 44, ECO 1 on run 42's layout
+     - metal-only ECO on M1 to M5
+     - +23.6 (flow)
+     - 0
+     - +13.1 (flow)
+     - not global-routed again
+     - 0 router violations
+     - 13,362 placed, 5,899 macros
+   * - `18_eco1_scan_shift <18_eco1_scan_shift.rst>`_ (68,178 cells), run 45, sign-off at 833 ps of run 44's layout (--record), SIGNOFF PASS
+     - metal-only ECO on M1 to M5
+     - +27.0
+     - 0
+     - +12.5
+     - not global-routed again
+     - 0 judged deck markers, LVS clean; drop 1.23% VDD, 1.44% VSS
+     - 13,362 placed, 5,899 macros
 
 Some sign-off runs built no layout. The power runs of release 1.1 are in "Macro power of release
 1.1", and runs 26 to 31, the default mutant draw and the draws with seeds 1 to 5, in "Mutant

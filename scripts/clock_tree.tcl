@@ -52,9 +52,16 @@ set macro_masters {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macro_masters [[$inst getMaster] getName] }
 }
+# Spare flops have their clock tied low until a fix wires them, so they are left out and counted.
 set registers {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} { lappend registers $pin }
+  set cell [get_cells -of_objects $pin]
+  if {[string match spare_* [get_full_name $cell]]} {
+    incr spare_flops
+  } elseif {[get_property $cell ref_name] ni $macro_masters} {
+    lappend registers $pin
+  }
 }
 set macro_pins {}
 set launchers {}
@@ -103,6 +110,7 @@ foreach inst [$block getInsts] {
 # ARRIVALS
 set out [open $::env(CLOCK_REPORT) w]
 puts $out "clock arrival at [llength $registers] register and [llength $macro_pins] macro clock pins of $::env(CLOCK_DEF)"
+puts $out "spare flops, unclocked and left out: $spare_flops"
 puts $out "wires $wires; arrival midway between early and late, derates included"
 puts $out ""
 puts $out [format "%-6s %10s %10s %10s %10s %16s %10s" corner "min (ps)" "mean (ps)" "max (ps)" "skew (ps)" "registers (ps)" "unclocked"]
