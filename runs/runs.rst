@@ -344,6 +344,14 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - not global-routed again
      - 0 judged deck markers, LVS clean; drop 1.23% VDD, 1.44% VSS
      - 13,362 placed, 5,899 macros
+   * - `18_eco1_scan_shift <18_eco1_scan_shift.rst>`_ (68,178 cells), run 46, sign-off at 1000 ps of run 44's layout (--record), SIGNOFF PASS
+     - metal-only ECO on M1 to M5
+     - +194.0
+     - 0
+     - +12.5
+     - not global-routed again
+     - 0 judged deck markers, LVS clean
+     - 13,362 placed, 5,899 macros
 
 Some sign-off runs built no layout. The power runs of release 1.1 are in "Macro power of release
 1.1", and runs 26 to 31, the default mutant draw and the draws with seeds 1 to 5, in "Mutant

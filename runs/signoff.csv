@@ -41,3 +41,17 @@ prach_1g2_eco1,setup_slack_ns,0.026979
 prach_1g2_eco1,synth_cells,68178
 prach_1g2_eco1,timed_endpoints,88331
 prach_1g2_eco1,wire_length_um,410407
+prach_eco1,bench_occasion_cycles,35807
+prach_eco1,bench_report_latency_cycles,35809
+prach_eco1,cell_area_um2,13362.1
+prach_eco1,core_area_um2,31886.5
+prach_eco1,die_area_um2,32838.2
+prach_eco1,excepted_endpoints,0
+prach_eco1,exceptions,2
+prach_eco1,hold_slack_ns,0.012469
+prach_eco1,period_ns,1
+prach_eco1,power_mw,73.2554
+prach_eco1,setup_slack_ns,0.193979
+prach_eco1,synth_cells,68178
+prach_eco1,timed_endpoints,88331
+prach_eco1,wire_length_um,410407
