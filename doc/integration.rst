@@ -9,16 +9,17 @@ in the interface specification, and its function in the specification. The SoC w
 hand-off views alone (GDS, LEF, Liberty per corner, netlist, SPEF, and SDC per mode and grade),
 so everything below is taken from them or from the reports of the run that made them.
 
-The figures are from release 2.0: sign-off run 38, the whole sign-off run (``make signoff``)
-from an empty build folder in a clean checkout of commit 0ef8e83, which signs the layout off at
-833 ps (``signoff/prach_1g2.toml``) and at 1000 ps (``signoff/prach.toml``), and ``make views`` on
-the same build (run record "Release 2.0"). The tables are written by
-``scripts/integration_tables.py`` from that layout's abstract, final DEF, final netlist, routed
-clock-tree check, both grades' power runs and sign-off reports, and the hand-off views (``make
-integration-tables``), and each names its run, as every figure in the text does. Against release
-1.2 the outline, pins, supply straps and scan chains are unchanged. The layout now holds SLVT
-cells, so the abstract also obstructs the SLVT layers, and clock arrival, power and drop have
-moved a little.
+The figures are from release 2.1: sign-off run 47, the whole sign-off run (``make signoff``)
+from an empty build folder in a clean checkout of commit 9873d46, which builds the base and its
+metal-only fix ECO 1 and signs the fix's layout off at 833 ps (``signoff/prach_1g2_eco1.toml``)
+and at 1000 ps (``signoff/prach_eco1.toml``), and ``make views`` on the same build (run records
+"Spare-cell base of release 2.1" and "ECO 1: scan shift closes the macro clock gates"). The
+tables are written by ``scripts/integration_tables.py`` from that layout's abstract, final DEF,
+final netlist, routed clock-tree check, both grades' power runs and sign-off reports, and the
+hand-off views (``make integration-tables``), and each names its run, as every figure in the
+text does. Against release 2.0 the outline, pins and supply straps are unchanged. The layout now
+holds 120 clusters of spare cells, so the clock tree and the scan chains' order were built again,
+and no SRAM is clocked in scan shift.
 
 Outline and pins
 ----------------

@@ -407,8 +407,10 @@ the throughput bound, so ``LANES`` is 1. Nothing is padded or cut to move the co
 Release 1.1 adds the masks of cancelled users to the peak picker: 96 register bits for the roots
 and bins of six entries, six offset compares and six root compares. Synthesis gives 374 more
 cells in the peak picker (5,489), and 70,255 in all. Release 1.2 adds the ten SRAM clock gates
-(Macro clocks), one cell each, and synthesizes at max effort, which gives 70,347 in all. The
-derivation below is that of the RTL freeze and was not redone.
+(Macro clocks), one cell each, and synthesizes at max effort, which gives 70,347 in all. Release
+2.1 adds 1,680 spare cells in the layout (Spare cells), which no count of this section holds, and
+its ECO 1 RTL synthesizes to 68,178 cells at 833 ps. The derivation below is that of the RTL
+freeze and was not redone.
 
 Rules of thumb
 ~~~~~~~~~~~~~~

@@ -175,7 +175,7 @@ worst_word = $(word $(2),$(subst _, ,$(1)))
 $(WORST)/%.rpt: private BUILD := $(LAYOUT)
 $(WORST)/%.rpt: $(LAYOUT)/6_1_fill.odb flow/worst_paths.tcl
 	@mkdir -p $(WORST)
-	@$(call run_layout_script,flow/worst_paths.tcl,worst_$*,PERIOD=$(GRADE_PERIOD) WORST_MODE=$(call worst_word,$*,1) \
+	@$(call run_layout_script,flow/worst_paths.tcl,worst_$*,BUILD=$(LAYOUT) PERIOD=$(GRADE_PERIOD) WORST_MODE=$(call worst_word,$*,1) \
 	  WORST_CORNER=$(call worst_word,$*,2) WORST_CHECK=$(call worst_word,$*,3) \
 	  WORST_SPEF=$(WORST_SPEF)/$(call worst_word,$*,2).spef WORST_REPORT=$@) \
 	  || (tail -20 $(BUILD)/logs/worst_$*.log; exit 1)
@@ -187,7 +187,7 @@ GATE_RUNS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner
 
 # gate_check DEF, SDC, SPEF, CORNER, REPORT
 gate_check = $(call run_layout_script,scripts/gate_enables.tcl,$(notdir $(basename $(5))),\
-  PERIOD=$(GRADE_PERIOD) GATE_DEF=$(1) GATE_SDC=$(2) GATE_SPEF=$(3) GATE_CORNER=$(4) GATE_REPORT=$(5))
+  BUILD=$(LAYOUT) PERIOD=$(GRADE_PERIOD) GATE_DEF=$(1) GATE_SDC=$(2) GATE_SPEF=$(3) GATE_CORNER=$(4) GATE_REPORT=$(5))
 
 $(WORST)/gates_%.rpt: private BUILD := $(LAYOUT)
 $(WORST)/gates_%.rpt: GATE_SDC = constraints/$(call worst_word,$*,1).sdc
@@ -278,7 +278,7 @@ check-scripts-fail: check-clock-tree-fails check-equivalence-fails
 # The cases keep only the macro rows of the instance tables.
 MACRO_PINS_1_1 = $(POWER_CASES)/macro_pins_1_1
 
-check-scripts-fail: check-macro-power-fails check-scan-macro-clocks-fails check-eco-masks-fails
+check-scripts-fail: check-macro-power-fails
 
 check-macro-power-fails:
 	$(call expect_failure,macro_power,$(PYTHON) scripts/macro_power.py --idle $(MACRO_PINS_1_1)/idle \
@@ -296,9 +296,11 @@ signoff-base:
 # Every step runs, each with its own log, and the target fails at the end if one of them failed.
 # The steps that depend on the period run once for each grade.
 GRADE_STEPS = signoff-run signoff-power check-power-ratios report-macro-power report-worst-paths report-gate-enables
+# The fix's own checks and their bad cases need the base's and the fix's layouts, so they run
+# here rather than with the other bad cases in CI.
 SIGNOFF_STEPS = report-threshold-power check-routed-clock-tree check-scan check-scan-macro-clocks check-four-state \
   check-vt-share check-utilization check-final-equivalence report-hold-buffers \
-  $(if $(CONFIG_TAG),eco-masks check-eco-endpoints)
+  $(if $(CONFIG_TAG),eco-masks check-eco-endpoints check-scan-macro-clocks-fails check-eco-masks-fails)
 
 # signoff_step TARGET, GRADE
 define signoff_step

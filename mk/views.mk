@@ -59,7 +59,9 @@ VIEW_HELD_ARGUMENT = --held $(foreach mode,$(VIEW_MODES),$(mode):$(VIEW_HELD_$(m
 
 .PHONY: views check-views check-views-fails
 
-# The views are written from the signed layout, so each session loads that layout's folder.
+# The views are written from the signed layout, so each session loads that layout's folder and
+# logs there. A pattern's own value of BUILD does not reach the tools' environment, so every
+# session is given it too.
 $(VIEWS)/%: private BUILD := $(LAYOUT)
 $(VIEW_WORK)/%: private BUILD := $(LAYOUT)
 
@@ -82,7 +84,7 @@ $(VIEWS)/$(DESIGN).spef: $(FINAL_SPEF)
 $(eval $(call stamp,views_abstract,$(LAYOUT)/6_1_fill.odb flow/views_abstract.tcl $(LAYOUT_COMMON),$(call view_period,func)))
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_layout.v &: $(BUILD)/stamps/views_abstract
 	@mkdir -p $(VIEWS)
-	@$(call run_layout_script,flow/views_abstract.tcl,views_abstract,VIEWS=$(VIEWS) VIEW_NAME=$(DESIGN) \
+	@$(call run_layout_script,flow/views_abstract.tcl,views_abstract,BUILD=$(LAYOUT) VIEWS=$(VIEWS) VIEW_NAME=$(DESIGN) \
 	  $(call view_period,func)) \
 	  || (tail -20 $(BUILD)/logs/views_abstract.log; exit 1)
 	@grep "^abstract read back" $(BUILD)/logs/views_abstract.log
@@ -104,7 +106,7 @@ $(call stamp,views_timing_$(1),$(VIEW_LAYOUT_INPUTS) $(VIEW_WORK)/timing_$(1).sd
 $(foreach corner,$(VIEW_CORNERS),$(call model_file,$(1),$(corner))): $(VIEWS)/$(VIEW_MODEL_$(1))_%.lib: \
   $(BUILD)/stamps/views_timing_$(1)
 	@mkdir -p $(VIEWS)
-	@$$(call run_layout_script,flow/views_timing.tcl,views_timing_$(1)_$$*,VIEWS=$(VIEWS) \
+	@$$(call run_layout_script,flow/views_timing.tcl,views_timing_$(1)_$$*,BUILD=$(LAYOUT) VIEWS=$(VIEWS) \
 	  VIEW_NAME=$(VIEW_MODEL_$(1)) VIEW_CORNER=$$* VIEW_SDC=$(VIEW_WORK)/timing_$(1).sdc VIEW_SPEF=$(FINAL_SPEF) \
 	  $(call view_period,$(1))) || (tail -20 $(BUILD)/logs/views_timing_$(1)_$$*.log; exit 1)
 
@@ -113,7 +115,7 @@ $(foreach corner,$(VIEW_CORNERS),$(call model_file,$(1),$(corner))): $(VIEWS)/$(
 # cell of a wrapper, both with the mode's constraints and the same input slew and loads.
 $(call stamp,views_accuracy_$(1),$(VIEW_LAYOUT_INPUTS) $(VIEW_WORK)/timing_$(1).sdc flow/views_accuracy.tcl scripts/views_port_timing.tcl,$(VIEW_SLEW) $(call view_period,$(1)))
 $(VIEW_WORK)/block_$(1)_%.txt: $(BUILD)/stamps/views_accuracy_$(1)
-	@$$(call run_layout_script,flow/views_accuracy.tcl,views_accuracy_$(1)_$$*,VIEW_CORNER=$$* \
+	@$$(call run_layout_script,flow/views_accuracy.tcl,views_accuracy_$(1)_$$*,BUILD=$(LAYOUT) VIEW_CORNER=$$* \
 	  VIEW_SDC=$(VIEW_WORK)/timing_$(1).sdc VIEW_SPEF=$(FINAL_SPEF) VIEW_SLEW=$(VIEW_SLEW) VIEW_RECORD=$$@ \
 	  $(call view_period,$(1))) || (tail -20 $(BUILD)/logs/views_accuracy_$(1)_$$*.log; exit 1)
 
@@ -134,13 +136,13 @@ define view_constraints
 $(call stamp,views_constraints_$(1),$(VIEW_LAYOUT_INPUTS) constraints/$(call set_mode,$(1)).sdc flow/views_constraints.tcl,$(call view_period,$(1)))
 $(VIEWS)/$(DESIGN)_$(1)_%.sdc $(VIEW_WORK)/$(1)_%.record: $(BUILD)/stamps/views_constraints_$(1)
 	@mkdir -p $(VIEWS) $(VIEW_WORK)
-	@$$(call run_layout_script,flow/views_constraints.tcl,views_constraints_$(1)_$$*,VIEW_CORNER=$$* \
+	@$$(call run_layout_script,flow/views_constraints.tcl,views_constraints_$(1)_$$*,BUILD=$(LAYOUT) VIEW_CORNER=$$* \
 	  VIEW_SDC=constraints/$(call set_mode,$(1)).sdc VIEW_SPEF=$(FINAL_SPEF) VIEW_OUT=$(VIEWS)/$(DESIGN)_$(1)_$$*.sdc \
 	  VIEW_RECORD=$(VIEW_WORK)/$(1)_$$*.record $(call view_period,$(1))) \
 	  || (tail -20 $(BUILD)/logs/views_constraints_$(1)_$$*.log; exit 1)
 
 $(VIEW_WORK)/$(1)_%.slacks: $(VIEWS)/$(DESIGN)_$(1)_%.sdc flow/views_port_slacks.tcl $(LAYOUT_COMMON)
-	@$$(call run_layout_script,flow/views_port_slacks.tcl,views_port_slacks_$(1)_$$*,VIEW_CORNER=$$* \
+	@$$(call run_layout_script,flow/views_port_slacks.tcl,views_port_slacks_$(1)_$$*,BUILD=$(LAYOUT) VIEW_CORNER=$$* \
 	  VIEW_SDC=$$< VIEW_SPEF=$(FINAL_SPEF) VIEW_RECORD=$$@ $(call view_period,$(1))) \
 	  || (tail -20 $(BUILD)/logs/views_port_slacks_$(1)_$$*.log; exit 1)
 

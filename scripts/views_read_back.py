@@ -106,11 +106,22 @@ if not lines:
 for line in lines:
     if re.match(r"\s*Error\b", line) or "invalid command name" in line:
         fail(f"timer error: {line.strip()}")
+# The spare flip-flops have their clock tied low until a fix wires them, so check_setup lists
+# their clock pins as unclocked. Those pins, and the count that names them alone, are let pass.
 section = None
+spares = 0
+unclocked = None
 for line in lines:
     marker = re.match(r"read back: (\w+) (begin|end)$", line)
     if marker:
         section = marker.group(1) if marker.group(2) == "begin" else None
+        continue
+    if section == "check_setup" and re.fullmatch(r"\s*spare_c\d+_flop/CLK\s*", line):
+        spares += 1
+        continue
+    count = re.match(r"\s*Warning: There are (\d+) unclocked register/latch pins\.", line)
+    if section == "check_setup" and count:
+        unclocked = int(count.group(1))
         continue
     warning = re.match(r"\s*Warning\b", line)
     if warning and (section is not None or args.command == "models"
@@ -118,6 +129,10 @@ for line in lines:
         fail(f"timer warning: {line.strip()}")
     elif section == "check_setup" and line.strip():
         fail(f"check_setup: {line.strip()}")
+if unclocked is not None and unclocked != spares:
+    fail(f"check_setup: {unclocked} unclocked register pins, of which {spares} are spare flip-flops")
+if spares:
+    print(f"spare flip-flops left unclocked: {spares}")
 
 ports = ports_of(args.netlist, args.top)
 
