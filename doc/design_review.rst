@@ -155,9 +155,10 @@ Row D4 comes from release 1.1's power runs and is fixed in release 1.2. Row S1 c
    * - E1
      - Release 2.0 in scan shift: a macro is clocked on every shift edge on which its enable
        register, a scan flop, holds a 1. With every enable register loaded with a 1, the scan
-       shift simulation of release 2.0's netlist counts 134 to 3,249 rising edges on each of the
-       ten macro clock pins while ``scan_en`` is high, so shift writes shifted data at shifting
-       addresses into the memories and clocks up to nine macros at the shift rate.
+       shift simulation of the base's netlist (release 2.0's logic with spare cells) counts 211
+       to 3,243 rising edges on each of the ten macro clock pins while ``scan_en`` is high, so
+       shift writes shifted data at shifting addresses into the memories and clocks up to nine
+       macros at the shift rate.
      - medium
      - ECO 1 (release 2.1): each macro clock gate's enable becomes its enable register and not
        ``scan_en``, from a spare NOR2 of the register's inverted output and a ``scan_en`` net,

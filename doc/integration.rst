@@ -10,7 +10,7 @@ hand-off views alone (GDS, LEF, Liberty per corner, netlist, SPEF, and SDC per m
 so everything below is taken from them or from the reports of the run that made them.
 
 The figures are from release 2.1: sign-off run 47, the whole sign-off run (``make signoff``)
-from an empty build folder in a clean checkout of commit 9873d46, which builds the base and its
+from an empty build folder in a clean checkout of commit ff85c43, which builds the base and its
 metal-only fix ECO 1 and signs the fix's layout off at 833 ps (``signoff/prach_1g2_eco1.toml``)
 and at 1000 ps (``signoff/prach_eco1.toml``), and ``make views`` on the same build (run records
 "Spare-cell base of release 2.1" and "ECO 1: scan shift closes the macro clock gates"). The
@@ -140,7 +140,7 @@ The SoC connects to the M9 straps, and there are two ways to do it:
   net. This suits any orientation.
 
 The static drop is held to 2% per rail for the block and its feed together, because the drops of
-the two levels add. Sign-off run 38 finds the block's own drop at the typical corner (0.7 V) with
+the two levels add. Sign-off run 47 finds the block's own drop at the typical corner (0.7 V) with
 each grade's full-load power, taking every M9 strap as an ideal supply along its whole length:
 
 .. include:: integration_tables.rst
@@ -188,11 +188,11 @@ macros' input hold, so the skew over all pins is wider than that over the regist
 For balancing, the SoC's tree should deliver the clock to each copy's ``clk`` pin earlier than
 to the front-end and controller registers that exchange data with it, by the block's mean
 insertion delay at the corner it balances at. The port budgets are counted from the mean over
-the registers alone, which sign-off run 38 puts at 247.1 ps at SS, 182.7 ps at TT and 147.1 ps at
+the registers alone, which sign-off run 47 puts at 247.4 ps at SS, 182.8 ps at TT and 147.2 ps at
 FF in the reports of both grades, since the layout is one. In functional mode the 282 port
-registers lie within 14.4 ps of that mean at SS (limit 41.65 ps at 1.2 GHz and 50 ps at
-1.0 GHz). In shift, where every scan flop is a port register, they lie within 16.8 ps (sign-off
-run 38, port skew, against 17.4 ps in release 1.2). Because the insertion delay scales with the
+registers lie within 15.1 ps of that mean at SS (limit 41.65 ps at 1.2 GHz and 50 ps at
+1.0 GHz). In shift, where every scan flop is a port register, they lie within 18.2 ps (sign-off
+run 47, port skew, against 16.8 ps in release 2.0). Because the insertion delay scales with the
 corner, a tree balanced at one corner keeps a residue at the others, which the SoC's own timing
 must cover. The copies exchange no data, so the skew between their clock pins matters only
 through the neighbours.
@@ -216,7 +216,7 @@ The budgets are the same picoseconds at both grades, so the faster grade shorten
 block's share. After a 400 ps budget and the setup uncertainty, the block keeps 403 ps of the
 833 ps cycle at 1.2 GHz and 570 ps of the 1000 ps cycle at 1.0 GHz. After a 500 ps budget it
 keeps 303 ps and 470 ps. The tightest port path at 1.2 GHz runs from ``m_axis_tready`` into the
-report logic, with +33.5 ps of setup slack at SS in sign-off run 38 (+200.5 ps at 1.0 GHz).
+report logic, with +27.0 ps of setup slack at SS in sign-off run 47 (+194.0 ps at 1.0 GHz).
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +326,9 @@ its groups.
 Each scan flop passes on its inverted output (QN), so a chain with an odd number of flops and
 inverters hands the tester the complement of the bits shifted in, as the last column shows. The
 project's scan check shifted a pattern through all 16 chains of the same netlist in simulation
-and passed (scan check of run 38, 4,119 bits through the 16 chains).
+and passed (scan check of run 47, 4,119 bits through the 16 chains). The scan macro clock check
+of the same run loaded every chain so that each SRAM enable register held a 1 and saw no SRAM
+clock edge while ``scan_en`` was high.
 
 Power
 -----
@@ -342,12 +344,12 @@ netlist at the typical corner:
    :end-before: .. END power
 
 The full load is the sustained workload, three occasions back to back. The half load is one
-occasion in two, and idle is configured with no occasion. In sign-off run 38 the standard cells
+occasion in two, and idle is configured with no occasion. In sign-off run 47 the standard cells
 fall to 52.2% of their full-load power at half load at both grades, and at idle to 2.3% at
-1.2 GHz and 2.4% at 1.0 GHz, against targets of at most 60% and 15%. A copy takes 80.63 mW at
-full load and 36.09 mW at idle at 1.2 GHz, and four copies 322.5 mW and 144.3 mW. At 1.0 GHz a
-copy takes 73.12 mW and 35.98 mW, and four copies 292.5 mW and 143.9 mW, against 72.10 mW and
-35.73 mW a copy in release 1.2. The macro column is almost all the sign-off allowance for the
+1.2 GHz and 2.5% at 1.0 GHz, against targets of at most 60% and 15%. A copy takes 80.79 mW at
+full load and 36.11 mW at idle at 1.2 GHz, and four copies 323.2 mW and 144.4 mW. At 1.0 GHz a
+copy takes 73.26 mW and 36.00 mW, and four copies 293.0 mW and 144.0 mW, against 80.63 mW and
+36.09 mW a copy at 1.2 GHz in release 2.0. The spare cells draw leakage alone. The macro column is almost all the sign-off allowance for the
 SRAMs, which does not follow the load (below).
 
 The 1.2 GHz runs ask the bench for 0.833 ns, and the power check reports that the bench ran
@@ -361,9 +363,9 @@ flow uses at every corner, and no layout. These figures rest on them and are est
 
 - Timing. The constraints derate the SRAMs' cell delays by 10% (0.90 early, 1.10 late) in place
   of the 5% used elsewhere. The SRAM read paths, the setup and hold at SRAM inputs, and the
-  28.7 to 39.4 ps by which the SRAM clock pins lead their launching registers (clock check of
-  run 38) rest on the typical view. The worst setup paths of sign-off run 38 (+30.6 ps at SS at
-  1.2 GHz, +197.6 ps at 1.0 GHz) and the worst hold path (+12.6 ps at FF at both grades) run
+  28.8 to 39.9 ps by which the SRAM clock pins lead their launching registers (clock check of
+  run 47) rest on the typical view. The worst setup paths of sign-off run 47 (+27.0 ps at SS at
+  1.2 GHz, +194.0 ps at 1.0 GHz) and the worst hold path (+12.5 ps at FF at both grades) run
   between registers, and the SRAM paths' own margins were not listed apart. The block's port
   paths begin and end at registers, since every SRAM input comes from a register and every SRAM
   output goes straight into one (specification, Memories).
@@ -371,7 +373,7 @@ flow uses at every corner, and no layout. These figures rest on them and are est
   (4 mW for each bank SRAM and 2 mW for the profile register file, the allowance of the
   statement of work) plus the typical Liberty's own figures. With the clock gates those are
   the macros' leakage, 0.129 mW each, and 2.69 pJ for each accessed cycle of a bank SRAM,
-  1.345 pJ on each clock edge (the typical Liberty view, and the power tables of sign-off run 38
+  1.345 pJ on each clock edge (the typical Liberty view, and the power tables of sign-off run 47
   at both grades).
 - IR drop. The drops under Supply take the macros' currents from that same power, so they are
   estimates too.
@@ -389,16 +391,17 @@ What was not checked
 - Power and IR drop were found at the typical corner only, and the drop is static.
 - The clock figures are those of the block alone with the sign-off driver on ``clk``. The SoC's
   tree and the copies' placement are not in them.
-- Each grade's run in sign-off run 38 drew 69 of the die's 345 windows for the DRC deck, with
+- Each grade's run in sign-off run 47 drew 69 of the die's 345 windows for the DRC deck, with
   no error beyond those that stock blocks show. The draws of earlier releases were on other
-  layouts, and the further draws on this one are counted in the run record "Release 2.0". A
-  rule can fail in a window that no draw has covered.
+  layouts, and the further draws on this one are counted in the run record "Release 2.1". A
+  rule can fail in a window that no draw has covered, and not every window that holds ECO 1's
+  wires has been drawn yet.
 
 Views
 -----
 
-``make views`` builds the hand-off views into ``build/prach/views/`` from the final layout, and
-reads each of them back. Every constraint file is plain SDC that sources nothing. The two grades
+``make views`` builds the hand-off views into ``build/prach_eco1/views/`` from the fix's final
+layout, and reads each of them back. Every constraint file is plain SDC that sources nothing. The two grades
 have constraint files of their own, which differ only in the period, but share one set of Liberty
 models, because a model's arcs do not depend on the clock period.
 
@@ -450,7 +453,7 @@ delay adds its late arrival to ``-max`` and its early arrival to ``-min``, and a
 subtracts the early arrival from ``-max`` and the late one from ``-min``. An output delay also
 holds the clock path credit set out below, so that the port keeps sign-off's slack. A second
 session times the block with each plain file, and every port's slack must equal that of the
-project's constraints within 1 ps (within 0.005 ps in every file from the layout of run 38).
+project's constraints within 1 ps (within 0.005 ps in every file from the layout of run 47).
 Each plain file is then read by the open timer alone, with the hand-off netlist, parasitics and
 the corner's libraries, and the step fails on an error, an unknown object, a warning while
 reading or a port without constrained paths.
@@ -465,28 +468,30 @@ Note two limits of the plain files:
   launching register shares with the reference register inside the block. A register in the SoC
   shares none of that path, so the time left outside the block is shorter than the file's budget
   by that credit. The files keep it, so that they time the block as sign-off does. The credit was
-  measured on the layout of run 38 as each port's worst slack less its slack with common path
+  measured on the layout of run 47 as each port's worst slack less its slack with common path
   pessimism removal off (``prach_port_credit.txt``), and is the same at both grades, in both
   modes and for setup and hold. The timer gives input budgets no credit, so every input shows 0.
 - Sign-off's own session chose a different reference register on the layout of run 07, so
   the plain files' port slacks lay up to 6.6 ps from sign-off's (``m_axis_tvalid`` hold at SS)
   and mostly within 1.6 ps; this was not measured again on the released layouts. The open timer
-  alone reads the same files up to 3.74 ps away from the layout tool's session at SS, 2.43 ps at
-  TT and 1.83 ps at FF, in the files of both grades and of shift (``make views`` on the build of
-  run 38). On release 1.2's layout these were 8.5, 5.2 and 3.6 ps.
+  alone reads the same files up to 3.58 ps away from the layout tool's session at SS, 2.27 ps at
+  TT and 1.87 ps at FF, in the files of both grades and of shift (``make views`` on the build of
+  run 47). On release 2.0's layout these were 3.74, 2.43 and 1.83 ps.
 
-The credit of each output group, in ps, the largest over its bits (run 38):
+The credit of each output group, in ps, the largest over its bits (run 47). The clock tree of
+release 2.1 was built again, and the reference register's shared path with each group moved:
+release 2.0 gave 14.6 ps at SS on the report outputs and 24.3 ps at TT on ``scan_out``.
 
 =====================================================  ====  ====  ====
 outputs                                                SS    TT    FF
 =====================================================  ====  ====  ====
-``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``  14.6  5.1   4.0
-``s_axis_tready``                                      7.6   5.1   4.0
-``scan_out``                                           7.6   24.3  19.0
+``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``  7.6   5.2   4.0
+``s_axis_tready``                                      7.6   5.2   4.0
+``scan_out``                                           27.7  19.6  15.6
 =====================================================  ====  ====  ====
 
 The SoC must add the credit to its own side of each output budget, at both grades. For setup,
-its path from the pin to the capturing register must fit in the budget less the credit (485.4 ps
+its path from the pin to the capturing register must fit in the budget less the credit (492.4 ps
 on ``m_axis_tdata`` at SS). For hold, that path must exceed the capturing register's hold time by
 the credit. Timing through the models needs no such allowance, since their arcs start at the
 ``clk`` pin.

@@ -352,6 +352,22 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - not global-routed again
      - 0 judged deck markers, LVS clean
      - 13,362 placed, 5,899 macros
+   * - `19_release_2_1 <19_release_2_1.rst>`_ (68,178 cells), runs 47 (make signoff from an empty build folder) and 48 (--release), at 1000 ps, SIGNOFF PASS
+     - metal-only ECO on M1 to M5
+     - +194.0
+     - 0
+     - +12.5
+     - 10 edges (base)
+     - 0 judged deck markers, LVS clean; drop 1.03% VDD, 1.20% VSS
+     - 13,362 placed, 5,899 macros
+   * - `19_release_2_1 <19_release_2_1.rst>`_ (68,178 cells), runs 47 and 49 (--release), at 833 ps, SIGNOFF PASS
+     - metal-only ECO on M1 to M5
+     - +27.0
+     - 0
+     - +12.5
+     - 10 edges (base)
+     - 0 judged deck markers, LVS clean; drop 1.23% VDD, 1.44% VSS
+     - 13,362 placed, 5,899 macros
 
 Some sign-off runs built no layout. The power runs of release 1.1 are in "Macro power of release
 1.1", and runs 26 to 31, the default mutant draw and the draws with seeds 1 to 5, in "Mutant
