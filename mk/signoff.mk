@@ -42,9 +42,11 @@ signoff-run: $(SIGNOFF_INPUTS)
 # DRC DRAWS
 # The deck checks a fifth of the die's windows in each run. Further draws with other seeds, each
 # in its own folder, run side by side (make -j), and the windows of all draws and of the whole
-# run are tallied. Every draw must pass. These seeds, with the whole run's own draw, cover 312 of
-# the 345 windows of release 2.0's layout.
-DRC_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12 16 20 21 23 25 28 31 37 49 51 53 58 62 64 79 81 85 87 98 101 102
+# run are tallied. Every draw must pass. On release 2.0's layout the first 33 seeds, with the
+# whole run's own draw, covered 312 of the 345 windows. On release 2.1's the draws also must
+# reach every window that holds a difference from the base.
+DRC_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12 16 20 21 23 25 28 31 37 49 51 53 58 62 64 79 81 85 87 98 101 102 \
+  103 104 105 106 107 108 109 110 111 112 113 114 115 116 117 118 119 120
 DRC_THREADS = 4
 DRC_DRAWS = $(SIGNOFF_OUT)/drc_draws
 

@@ -74,3 +74,48 @@ Run 43: sign-off of the base at 1.2 GHz
    SIGNOFF PASS prach_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The worst setup path is run 41's, ``m_axis_tready`` into the room register, at +27.0 ps.
+
+Run 50 and the base's power runs
+--------------------------------
+
+``make signoff-run SIGNED=base GRADE=prach`` on the same layout, at 1000 ps:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 995 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS prach: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup is +194.0 ps at SS and hold +12.5 ps at FF. A first try of this run was stopped by the
+kernel for memory while the release build's sign-off ran beside it, and was run again alone.
+
+The base's three power runs at each grade (``make signoff-power SIGNED=base``) and the ratio
+check:
+
+=========  ======================  ======================  ==============================
+grade      full, half, idle (mW)   standard cells (mW)     idle and half against full
+=========  ======================  ======================  ==============================
+1.2 GHz    80.79, 58.85, 36.11     40.64, 21.21, 0.95      2.3%, 52.2% (limits 15%, 60%)
+1.0 GHz    73.25, 54.96, 36.00     33.93, 17.73, 0.84      2.5%, 52.2%
+=========  ======================  ======================  ==============================
+
+Against release 2.0 (run 38), the base's figures:
+
+=================================================  ====================  ====================
+figure                                             base at 1.2 GHz       release 2.0
+=================================================  ====================  ====================
+setup slack, func, SS (ps)                         +27.0                 +30.6
+setup slack at 1.0 GHz (ps)                        +194.0                +197.6
+hold slack, func, FF (ps)                          +12.5                 +12.6
+insertion delay at SS (ps)                         264.1                 262.7
+skew with the SRAM leads, over registers (ps)      53.7, 31.8            51.2, 27.6
+SRAM clock pins ahead of launching registers       28.8 to 39.9 ps       28.7 to 39.4 ps
+static drop VDD, VSS at 1.2 GHz                    1.23%, 1.44%          1.22%, 1.44%
+SLVT share                                         18.4% (spares in)     17.6%
+hold buffers                                       2,739                 2,723
+placed cells                                       79,743 (1,680 spares) 77,526
+=================================================  ====================  ====================
+
+The clock-tree figures are those of the fix's layout, whose tree is the base's, from the
+project's routed clock check (run 47).
+

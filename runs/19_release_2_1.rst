@@ -88,7 +88,23 @@ synthesized count is that of the patched RTL; the base's RTL gives 68,306.
 DRC draws
 ---------
 
-DRC_DRAWS
+Further draws of the deck ran on the fix's layout, one seed each with its own ``--out``
+(``make drc-draws`` with the seeds in ``DRC_SEEDS``), in the working build whose final DEF is
+the release build's checksum for checksum. With the release run's own draw they give:
+
+.. code-block:: text
+
+   seeds: 1 to 12, 16, 20, 21, 23, 25, 28, 31, 37, 49, 51, 53, 58, 117, 118, 119, 120
+   coverage: 303 of 345 windows (87.8%) in 29 draws
+   never drawn (column, row from the south-west corner, 9.650 x 9.864 um): 0,0 0,3 0,11 0,12
+   0,13 0,14 1,0 1,11 1,12 2,14 4,1 4,2 4,11 4,13 4,14 5,0 5,1 5,2 5,11 5,12 5,14 6,0 6,4 6,11
+   6,13 7,1 7,14 9,1 9,14 10,0 10,1 10,2 10,3 10,4 10,10 10,12 10,13 10,14 11,2 15,6 15,8 15,9
+   required windows: 23 of 25 drawn; never drawn: 2,14 9,14
+
+Every draw passed. The tally is short of the 90% that the release needs, and two windows that
+hold the fix's wires, 2,14 and 9,14 on the north edge over the bank SRAMs, were not reached in
+29 draws; 9,14 was never drawn in release 2.0's 34 draws either. The draws go on with further
+seeds, up to 60, and a window that 60 draws do not reach will be listed here.
 
 CI
 --

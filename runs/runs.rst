@@ -358,7 +358,7 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 0
      - +12.5
      - 10 edges (base)
-     - 0 judged deck markers, LVS clean; drop 1.03% VDD, 1.20% VSS
+     - 0 judged deck markers (29 draws, 303 windows), LVS clean; drop 1.03% VDD, 1.20% VSS
      - 13,362 placed, 5,899 macros
    * - `19_release_2_1 <19_release_2_1.rst>`_ (68,178 cells), runs 47 and 49 (--release), at 833 ps, SIGNOFF PASS
      - metal-only ECO on M1 to M5
@@ -366,7 +366,15 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 0
      - +12.5
      - 10 edges (base)
-     - 0 judged deck markers, LVS clean; drop 1.23% VDD, 1.44% VSS
+     - 0 judged deck markers (29 draws, 303 windows), LVS clean; drop 1.23% VDD, 1.44% VSS
+     - 13,362 placed, 5,899 macros
+   * - `17_spare_cell_base <17_spare_cell_base.rst>`_ (68,306 cells), run 50, sign-off at 1000 ps of run 42's layout, SIGNOFF PASS
+     - fill, final DEF and GDS
+     - +194.0
+     - 0
+     - +12.5
+     - 10 edges
+     - 0 judged deck markers, LVS clean
      - 13,362 placed, 5,899 macros
 
 Some sign-off runs built no layout. The power runs of release 1.1 are in "Macro power of release
