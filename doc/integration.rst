@@ -393,9 +393,11 @@ What was not checked
   tree and the copies' placement are not in them.
 - Each grade's run in sign-off run 47 drew 69 of the die's 345 windows for the DRC deck, with
   no error beyond those that stock blocks show. The draws of earlier releases were on other
-  layouts, and the further draws on this one are counted in the run record "Release 2.1". A
-  rule can fail in a window that no draw has covered, and not every window that holds ECO 1's
-  wires has been drawn yet.
+  layouts. The further draws on this one, 60 in all, cover 319 of the 345 windows (92.5%) and
+  every window that holds ECO 1's wires but one, 9,14 at the west pin edge of the SRAM
+  ``u_set_b_1`` (run record "Release 2.1"). A rule can fail in a window that no draw has
+  covered. In window 9,14 and the 25 other undrawn windows the flow's deck, run by the project
+  on clips of the GDS, found no marker that the fix adds.
 
 Views
 -----

@@ -46,7 +46,7 @@ signoff-run: $(SIGNOFF_INPUTS)
 # whole run's own draw, covered 312 of the 345 windows. On release 2.1's the draws also must
 # reach every window that holds a difference from the base.
 DRC_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12 16 20 21 23 25 28 31 37 49 51 53 58 62 64 79 81 85 87 98 101 102 \
-  103 104 105 106 107 108 109 110 111 112 113 114 115 116 117 118 119 120
+  103 104 105 106 107 108 109 110 111 112 113 114 115 116 117 118 119 120 121 122 123 124 125 126 127 128
 DRC_THREADS = 4
 DRC_DRAWS = $(SIGNOFF_OUT)/drc_draws
 
@@ -58,8 +58,30 @@ $(addprefix $(DRC_DRAWS)/seed_,$(DRC_SEEDS)): $(DRC_DRAWS)/seed_%: $(LAYOUT)/6_f
 
 drc-draws: $(addprefix $(DRC_DRAWS)/seed_,$(DRC_SEEDS)) | $(if $(CONFIG_TAG),$(LAYOUT)/reports/masks.txt)
 	@$(PYTHON) scripts/drc_coverage.py $(SIGNOFF_OUT)/$(DESIGN)$(CONFIG_TAG) $^ --def $(FINAL_DEF) \
-	  $(if $(CONFIG_TAG),--required $(LAYOUT)/reports/eco_windows.txt) \
+	  $(if $(CONFIG_TAG),--required $(LAYOUT)/reports/eco_windows.txt --unreached $(DRC_UNREACHED)) \
 	  > $(SIGNOFF_OUT)/drc_coverage.txt; status=$$?; cat $(SIGNOFF_OUT)/drc_coverage.txt; exit $$status
+
+# WINDOWS THAT NO DRAW REACHED
+# Where the draws leave a window that holds the fix's wires, the project's own stand-in clips that
+# window out of the base's GDS and the fix's, runs the flow's deck on both, and fails on any marker
+# that the fix's clip alone has, and on any marker of a rule that no passing draw lists outside
+# the SRAMs' abstracts (scripts/drc_windows.py). It is no sign-off: the record names it as such.
+# The bad case puts a lone M2 square into the fix's clip.
+DRC_UNREACHED = $(SIGNOFF_OUT)/drc_unreached.txt
+DRC_WINDOWS_ARGS = $(BUILD)/6_final.gds $(LAYOUT)/6_final.gds --def $(FINAL_DEF) --windows $(DRC_UNREACHED) \
+  --draws $(SIGNOFF_OUT)/$(DESIGN)$(CONFIG_TAG) $(addprefix $(DRC_DRAWS)/seed_,$(DRC_SEEDS)) \
+  --black-boxes $(MACRO_LEFS) --deck $(PLATFORM_DIR)/drc/asap7.lydrc
+
+.PHONY: drc-windows check-drc-windows-fails
+drc-windows: $(BUILD)/6_final.gds $(LAYOUT)/6_final.gds scripts/drc_windows.py
+	@test -f $(DRC_UNREACHED) || (echo "FAIL $(DRC_UNREACHED) is missing: run make drc-draws first"; exit 1)
+	$(PYTHON) scripts/drc_windows.py $(DRC_WINDOWS_ARGS) --out $(SIGNOFF_OUT)/drc_windows \
+	  > $(SIGNOFF_OUT)/drc_windows.txt; status=$$?; cat $(SIGNOFF_OUT)/drc_windows.txt; exit $$status
+
+check-drc-windows-fails: $(BUILD)/6_final.gds $(LAYOUT)/6_final.gds scripts/drc_windows.py
+	@test -f $(DRC_UNREACHED) || (echo "FAIL $(DRC_UNREACHED) is missing: run make drc-draws first"; exit 1)
+	$(call expect_failure,drc_windows,$(PYTHON) scripts/drc_windows.py $(DRC_WINDOWS_ARGS) \
+	  --out $(SIGNOFF_OUT)/drc_windows_bad --inject,is in the fix's clip only)
 
 # POWER RUNS
 $(addprefix signoff-power-,$(POWER_RUNS)): signoff-power-%: $(SIGNOFF_INPUTS)

@@ -90,21 +90,85 @@ DRC draws
 
 Further draws of the deck ran on the fix's layout, one seed each with its own ``--out``
 (``make drc-draws`` with the seeds in ``DRC_SEEDS``), in the working build whose final DEF is
-the release build's checksum for checksum. With the release run's own draw they give:
+the release build's checksum for checksum. With the release run's own draw they give
+(``make drc-draws``, 2026-12-26):
 
 .. code-block:: text
 
-   seeds: 1 to 12, 16, 20, 21, 23, 25, 28, 31, 37, 49, 51, 53, 58, 117, 118, 119, 120
-   coverage: 303 of 345 windows (87.8%) in 29 draws
-   never drawn (column, row from the south-west corner, 9.650 x 9.864 um): 0,0 0,3 0,11 0,12
-   0,13 0,14 1,0 1,11 1,12 2,14 4,1 4,2 4,11 4,13 4,14 5,0 5,1 5,2 5,11 5,12 5,14 6,0 6,4 6,11
-   6,13 7,1 7,14 9,1 9,14 10,0 10,1 10,2 10,3 10,4 10,10 10,12 10,13 10,14 11,2 15,6 15,8 15,9
-   required windows: 23 of 25 drawn; never drawn: 2,14 9,14
+   seeds: 1 to 12, 16, 20, 21, 23, 25, 28, 31, 37, 49, 51, 53, 58, 62, 64, 79, 81, 85, 87, 98,
+   101 to 128
+   coverage: 319 of 345 windows (92.5%) in 60 draws
+   never drawn (column, row from the south-west corner, 9.650 x 9.864 um): 0,0 0,11 0,12 0,13
+   0,14 4,1 4,2 4,11 4,13 4,14 5,0 5,1 5,2 5,11 5,14 6,0 9,14 10,0 10,1 10,2 10,3 10,10 10,12
+   10,13 10,14 15,6
+   required windows: 24 of 25 drawn; never drawn: 9,14
+   FAIL 1 required windows were never drawn
 
-Every draw passed. The tally is short of the 90% that the release needs, and two windows that
-hold the fix's wires, 2,14 and 9,14 on the north edge over the bank SRAMs, were not reached in
-29 draws; 9,14 was never drawn in release 2.0's 34 draws either. The draws go on with further
-seeds, up to 60, and a window that 60 draws do not reach will be listed here.
+Every draw passed, with no judged marker. The draws cover 92.5% of the die, above the 90% that
+the release needs. One window that holds the fix's wires, 9,14, on the north edge at the west
+pin edge of the bank SRAM ``u_banks/u_set_b_1.u_ram``, was not reached in 60 draws, and it was
+not reached in release 2.0's 34 draws either; ``make drc-draws`` still fails on it, and the
+README lists it as open. The windows that no draw reached lie mostly over the SRAMs (columns 0,
+4, 5 and 10) and at the die's edges, so the seeded choice of windows is not uniform: at one
+window in five a draw, 60 uniform draws would miss a given window with a chance of about 1 in
+650,000.
+
+Stand-in for the unreached window
+---------------------------------
+
+Sign-off cannot be made to draw a window, so the project's own check stands in for window 9,14
+(``make drc-windows``, ``scripts/drc_windows.py``). It is no sign-off. It clips the window, with
+3 um around it, out of the base's GDS and out of the fix's, runs the flow's KLayout deck
+(the same deck that sign-off runs on ASAP7) on both clips, and counts the markers whose centres
+lie in the window. It fails on a marker that the fix's clip alone has, and on a marker of a rule
+that no passing draw lists, unless that marker lies wholly inside an SRAM's outline on a layer
+that the SRAM's abstract obstructs. In the working build:
+
+.. code-block:: text
+
+   window 9,14 (86.846 138.096 96.496 147.960 um): base 118 markers, fix 118, new in the fix 0,
+   gone in the fix 0
+     M4.S.2: base 2, fix 2  (no passing draw lists this rule)
+     M4.S.3: base 10, fix 10
+     M8.S.6: base 1, fix 1
+     M8.S.8: base 2, fix 2
+     M8.W.2: base 102, fix 102
+     M9.S.8: base 1, fix 1
+     inside black box u_banks/u_set_b_1.u_ram, not judged: M4.S.2 at 90.906 143.328 90.906 143.340
+     inside black box u_banks/u_set_b_1.u_ram, not judged: M4.S.2 at 90.945 143.328 90.945 143.340
+   drc windows: PASS
+
+The fix adds no marker in the window. The one M4.S.2 pair lies inside the SRAM's outline: the
+routed wire of ``addr_in[1]`` ends on the SRAM's pin at x = 90.906 um, and the supply grid's
+VIA45 pad on the SRAM's VSS strap starts at x = 90.945 um, 39 nm away, with 12 nm of overlap in
+y. The SRAM's own abstract puts that VSS strap 24 nm from the pin. M4.S.2 is a rule that
+sign-off judges (it is not in the list of rules that stock blocks break, which ``signoff help
+decks`` names and which was read for this). The same pair stands at this
+SRAM's pin edge in windows 9,0, 9,1, 9,4, 9,10, 9,11 and 9,12, which sign-off drew (seeds 16,
+107, 105, 116, 1 and 104): there the deck's report of each draw holds M4.S.2 markers at
+x = 90.906 and 90.930 um (pin against strap, with the abstract drawn in) and the draw passed.
+The stand-in run on window 9,11 gives the same classification as on 9,14. The pair is in the
+base. A horizontal M4 spacing query of the project's own over the whole die (klayout's
+space_check at 40 nm, projection) finds the same 18 pairs of 39 nm, all at x = 90.925 um, in
+release 2.0's GDS and in the fix's; the deck was not run on release 2.0's window 9,14.
+
+The stand-in fails on its bad case (``make check-drc-windows-fails``: a 20 x 20 nm M2 square in
+the fix's clip gives "M2.A.1 ... is in the fix's clip only"). Run on all 26 windows that no draw
+reached, with the release build's two GDS files, it gives:
+
+.. code-block:: text
+
+   26 windows (those in the never-drawn list above): base 1,642 markers, fix 1,642, new in the
+   fix 0 in every window
+   rules: M8.W.2 and M9.S.8 in all 26, M8.S.8 in 7, M5.S.5 in 2, M4.S.2 and M4.S.3 in 9,14
+   alone, and V4.M5 to V7.M8 AUX.2 in one window; every one listed by passing draws except
+   the M4.S.2 pair inside the SRAM's outline
+   drc windows: PASS (both halves of the list, run side by side)
+
+Its limits: the clips hold the SRAMs as their GDS holds them, with no abstract drawn in, so the
+deck does not see the spacing between a wire and the SRAM's pins as sign-off does; a marker
+inside an SRAM's outline on M1 to M4 is listed and not judged; and the rules that sign-off does
+not judge are taken from the draws' marker lists, not from sign-off itself.
 
 CI
 --

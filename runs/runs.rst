@@ -358,7 +358,7 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 0
      - +12.5
      - 10 edges (base)
-     - 0 judged deck markers (29 draws, 303 windows), LVS clean; drop 1.03% VDD, 1.20% VSS
+     - 0 judged deck markers (60 draws, 319 windows; 9,14 not drawn), LVS clean; drop 1.03% VDD, 1.20% VSS
      - 13,362 placed, 5,899 macros
    * - `19_release_2_1 <19_release_2_1.rst>`_ (68,178 cells), runs 47 and 49 (--release), at 833 ps, SIGNOFF PASS
      - metal-only ECO on M1 to M5
@@ -366,7 +366,7 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 0
      - +12.5
      - 10 edges (base)
-     - 0 judged deck markers (29 draws, 303 windows), LVS clean; drop 1.23% VDD, 1.44% VSS
+     - 0 judged deck markers (60 draws, 319 windows; 9,14 not drawn), LVS clean; drop 1.23% VDD, 1.44% VSS
      - 13,362 placed, 5,899 macros
    * - `17_spare_cell_base <17_spare_cell_base.rst>`_ (68,306 cells), run 50, sign-off at 1000 ps of run 42's layout, SIGNOFF PASS
      - fill, final DEF and GDS

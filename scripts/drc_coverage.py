@@ -16,6 +16,7 @@ parser.add_argument("--grid", nargs=2, type=int, default=[23, 15], metavar=("COL
                     help="the windows that the deck samples from")
 parser.add_argument("--min-coverage", type=float, default=90.0, help="percent of the windows")
 parser.add_argument("--required", type=Path, help="file of windows that every tally must cover, one 'column,row' a line")
+parser.add_argument("--unreached", type=Path, help="file to list the required windows that no draw reached")
 args = parser.parse_args()
 
 failures = []
@@ -147,6 +148,8 @@ if args.required:
         unreached = sorted(required - set(covered))
         print(f"required windows: {len(required) - len(unreached)} of {len(required)} drawn; never drawn: "
               + (" ".join(f"{c},{r}" for c, r in unreached) or "none"))
+        if args.unreached:
+            args.unreached.write_text("".join(f"{c},{r}\n" for c, r in unreached))
         if unreached:
             fail(f"{len(unreached)} required windows were never drawn")
 
