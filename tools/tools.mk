@@ -21,6 +21,11 @@ endef
 # part of this flow. A buffer that the SRAM clock trim adds on a routed net is timed with its
 # own stub estimated until the next extraction (STA-3192).
 export LAYOUT_HOOKS = tools/hooks
+
+# The layout tool's hold repair also pads ends that already meet the margin. HOLD_REPAIR = missed
+# keeps it to the ends under the margin.
+HOLD_REPAIR_OPTIONS = $(if $(filter missed,$(HOLD_REPAIR)),-hold_missed_only)
+export HOLD_REPAIR_OPTIONS
 LAYOUT_ALLOW = STA-1140,STA-1122,ANT-9700,DRT-9890,STA-3192
 
 # run_layout STAGE
