@@ -1,6 +1,11 @@
 DESIGN = prach
-BUILD = build/$(DESIGN)
 THREADS = 8
+
+# PRODUCTS
+# VARIANT = compact builds the compact derivative of release 3.0 in its own folder, from the
+# settings in flow/compact/ (mk/compact.mk). Without it, make builds release 2.1.
+VARIANT =
+BUILD = build/$(DESIGN)$(if $(VARIANT),_$(VARIANT))
 
 # The layout is closed at the faster grade's period (ps) and judged at both.
 PERIOD = 833
@@ -8,25 +13,35 @@ PERIOD = 833
 # SIGNED LAYOUT
 # Sign-off, the project's own checks and the views judge release 2.1's layout, which is the
 # base's with the metal-only fix ECO 1 (SIGNED = eco1, built in its own folder). SIGNED = base
-# judges the base's layout with the base's configurations.
-SIGNED = eco1
-LAYOUT := $(if $(filter base,$(SIGNED)),$(BUILD),$(BUILD)_$(SIGNED))
+# judges the base's layout with the base's configurations. A derivative signs its own layout.
+SIGNED = $(if $(VARIANT),$(VARIANT),eco1)
+LAYOUT := $(if $(filter base $(VARIANT),$(SIGNED)),$(BUILD),$(BUILD)_$(SIGNED))
 CONFIG_TAG := $(if $(filter base,$(SIGNED)),,_$(SIGNED))
 PYTHON = python3
 FLOW_HOME ?= /opt/orfs/flow
 
+# Inputs that a derivative replaces with its own
+DESIGN_JSON = design.json
+FLOORPLAN_SETTINGS = flow/floorplan.toml
+PDN_SCRIPT = flow/pdn.tcl
+FLOORPLAN_LIMITS = signoff/$(DESIGN).limits.toml
+UTILIZATION_TARGET = 0.53
+
 include flow/config.mk
+ifneq ($(VARIANT),)
+include flow/$(VARIANT)/config.mk
+endif
 include tools/tools.mk
 
 # The RTL file list and top come from design.json.
 include $(BUILD)/design.mk
-$(BUILD)/design.mk: design.json flow/design.py
+$(BUILD)/design.mk: $(DESIGN_JSON) flow/design.py
 	@mkdir -p $(BUILD)
-	$(PYTHON) flow/design.py design.json > $@
+	$(PYTHON) flow/design.py $(DESIGN_JSON) > $@
 
 export BUILD TOP THREADS PERIOD PYTHON FLOW_HOME PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS
 export DONT_USE_CELLS LAYOUT_DONT_USE SITE TAP_CELL SYNTH_EFFORT SYNTH_UNITS RTL_INCLUDES RTL_DEFINES
-export PLACE_DENSITY PLACE_SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS
+export PLACE_DENSITY PLACE_SETUP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS FLOORPLAN_SETTINGS PDN_SCRIPT
 export SDC = $(SYNTH_SDC)
 
 .DELETE_ON_ERROR:
@@ -46,14 +61,14 @@ endef
 
 # SYNTHESIS
 SYNTH_UNITS = prach_ingest prach_banks prach_sequencer prach_refgen prach_lane prach_combiner prach_peak prach_canceller prach_report
-$(eval $(call stamp,1_synth,design.json $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk flow/config.mk,$(SYNTH_UNITS) PERIOD=$(PERIOD)))
+$(eval $(call stamp,1_synth,$(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk flow/config.mk,$(SYNTH_UNITS) PERIOD=$(PERIOD)))
 $(BUILD)/1_synth.v: $(BUILD)/stamps/1_synth
 	$(run_synth)
 
 synth: $(BUILD)/1_synth.v
 
 # LAYOUT STAGES
-LAYOUT_COMMON = flow/load.tcl flow/config.mk tools/tools.mk $(SYNTH_SDC)
+LAYOUT_COMMON = flow/load.tcl flow/config.mk $(if $(VARIANT),flow/$(VARIANT)/config.mk) tools/tools.mk $(SYNTH_SDC)
 
 # layout_stage STAGE, INPUT, EXTRA FILES
 define layout_stage
@@ -62,10 +77,10 @@ $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
 	$$(call run_layout,$(1))
 endef
 
-$(eval $(call layout_stage,2_1_floorplan,1_synth.v,flow/floorplan.py flow/floorplan.toml))
+$(eval $(call layout_stage,2_1_floorplan,1_synth.v,flow/floorplan.py $(FLOORPLAN_SETTINGS)))
 $(eval $(call layout_stage,2_2_macros,2_1_floorplan.odb,))
 $(eval $(call layout_stage,2_3_pins,2_2_macros.odb,))
-$(eval $(call layout_stage,2_4_pdn,2_3_pins.odb,flow/pdn.tcl))
+$(eval $(call layout_stage,2_4_pdn,2_3_pins.odb,$(PDN_SCRIPT)))
 $(eval $(call layout_stage,2_5_scan,2_4_pdn.odb,))
 $(eval $(call layout_stage,3_1_gplace,2_5_scan.odb,))
 $(eval $(call layout_stage,3_2_scan_chains,3_1_gplace.odb,))
@@ -149,6 +164,17 @@ $(eval $(call layout_stage,5_4_setup,5_3_trim.odb,))
 # are routed again.
 $(eval $(call layout_stage,5_5_hold,5_4_setup.odb,))
 
+# CONGESTION MAP
+# Usage over capacity of the global route in every gcell, the worse of its two directions, with
+# the macros outlined and the gcells over capacity ringed.
+$(BUILD)/reports/5_1_congestion.tsv: $(BUILD)/5_1_grt.odb flow/congestion_map.tcl
+	$(call run_layout_script,flow/congestion_map.tcl,5_1_congestion_map,CONGESTION_STAGE=5_1_grt CONGESTION_FILE=$@) \
+	  || (tail -20 $(BUILD)/logs/5_1_congestion_map.log; exit 1)
+
+$(BUILD)/reports/5_1_congestion.png: $(BUILD)/reports/5_1_congestion.tsv scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py $< $(BUILD)/5_1_grt.def --lef $(MACRO_LEFS) \
+	  --title '$(DESIGN)$(if $(VARIANT), $(VARIANT)) global route (5_1_grt)' -o $@
+
 route: $(BUILD)/5_1_grt.odb $(BUILD)/reports/5_1_grt_func.txt $(BUILD)/reports/5_1_grt_shift.txt \
   $(BUILD)/5_2_drt.odb $(BUILD)/reports/5_2_drt_func.txt $(BUILD)/reports/5_2_drt_shift.txt \
   $(BUILD)/5_3_trim.odb $(BUILD)/reports/5_3_trim_func.txt $(BUILD)/reports/5_3_trim_shift.txt \
@@ -194,7 +220,8 @@ place: $(BUILD)/reports/3_4_report.txt $(BUILD)/$(DESIGN)_placed.png check-floor
 
 # CHECKS
 check-floorplan: $(BUILD)/3_3_dplace.odb
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_3_dplace.def
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/3_3_dplace.def --floorplan $(FLOORPLAN_SETTINGS) --limits $(FLOORPLAN_LIMITS) \
+	  --utilization $(UTILIZATION_TARGET)
 
 # The check must reject a floorplan that breaks the targets, and say why.
 check-floorplan-fails:
@@ -213,6 +240,7 @@ early: $(BUILD)/3_3_dplace.odb
 flow-ci: check-floorplan check-floorplan-fails
 
 include mk/eco.mk
+include mk/compact.mk
 include mk/ci.mk
 include mk/signoff.mk
 include mk/docs.mk

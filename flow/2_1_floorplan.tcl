@@ -47,7 +47,7 @@ puts $summary [format {{"cell_area": %.4f, "site": [%.4f, %.4f], "grid": %.4f, "
   [expr {$grid / double($dbu)}] [join $macros ", "] [join $ports ", "]]
 close $summary
 
-exec $::env(PYTHON) flow/floorplan.py $build/floorplan_design.json flow/floorplan.toml \
+exec $::env(PYTHON) flow/floorplan.py $build/floorplan_design.json $::env(FLOORPLAN_SETTINGS) \
   --plan $build/floorplan_plan.json > $build/floorplan_geometry.tcl
 source $build/floorplan_geometry.tcl
 

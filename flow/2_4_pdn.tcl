@@ -1,7 +1,7 @@
 set from_stage 2_3_pins
 source flow/load.tcl
 
-source flow/pdn.tcl
+source $::env(PDN_SCRIPT)
 
 # RAIL STUBS
 # The rows on the register file's pin side end at the macro, and their M1 rails take supply

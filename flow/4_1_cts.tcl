@@ -66,7 +66,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 {*}$::env(HOLD_REPAIR_OPTIONS)
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -23,7 +23,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}$::env(HOLD_REPAIR_OPTIONS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repaired.rpt
 check_placement -verbose

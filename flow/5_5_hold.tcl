@@ -27,7 +27,7 @@ set setup_before [sta::worst_slack -max -corner slow]
 set hold_before [sta::worst_slack -min -corner fast]
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin
+repair_timing -hold -hold_margin $margin {*}$::env(HOLD_REPAIR_OPTIONS)
 
 set held {}
 foreach inst [$block getInsts] {

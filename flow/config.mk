@@ -45,6 +45,9 @@ SYNTH_SDC = constraints/func.sdc
 PLACE_DENSITY = 0.60
 # Slack in ps that timing repair keeps in hand before the clock tree
 PLACE_SETUP_MARGIN = 20
+# Hold repair at every stage: padded (ends that meet the margin may take buffers too) or missed
+# (only ends under the margin)
+HOLD_REPAIR = padded
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 

@@ -40,8 +40,9 @@ def keepout(box, core):
     return clipped if clipped[0] < clipped[2] and clipped[1] < clipped[3] else None
 
 
-def halo_boxes(x, y, w, h, halo, pin_side):
-    """Boxes of halo on every side but the pin side, corners included."""
+def halo_boxes(x, y, w, h, halo, pin_side, pin_keepout=0.0):
+    """Boxes of halo on every side but the pin side, corners included, and a narrower strip
+    along the pin side where the settings ask for one."""
     west = x if pin_side == "west" else x - halo
     east = x + w if pin_side == "east" else x + w + halo
     boxes = [(west, y - halo, east, y), (west, y + h, east, y + h + halo)]
@@ -49,7 +50,43 @@ def halo_boxes(x, y, w, h, halo, pin_side):
         boxes.append((x - halo, y, x, y + h))
     if pin_side != "east":
         boxes.append((x + w, y, x + w + halo, y + h))
+    if pin_keepout > 0 and pin_side == "west":
+        boxes.append((x - pin_keepout, y, x, y + h))
+    if pin_keepout > 0 and pin_side == "east":
+        boxes.append((x + w, y, x + w + pin_keepout, y + h))
     return boxes
+
+
+def strap_bands(settings, core):
+    """x ranges of the M9 supply straps, as the power grid lays them from the core's west edge."""
+    grid = settings.get("grid")
+    if not grid:
+        return []
+    bands = []
+    first = core[0] + grid["strap_offset"]
+    half = grid["strap_width"] / 2
+    pair = grid["strap_width"] + grid["strap_spacing"]
+    centre = first
+    while centre - half < core[2]:
+        bands += [(centre - half, centre + half), (centre + pair - half, centre + pair + half)]
+        centre += grid["strap_pitch"]
+    return bands
+
+
+def pin_edge_clear(edge, pin_side, bands, clearance):
+    """True when no strap crosses the strip of the given width inside the macro's pin edge."""
+    low, high = (edge, edge + clearance) if pin_side == "west" else (edge - clearance, edge)
+    return all(right <= low or left >= high for left, right in bands)
+
+
+def clear_position(x, width, pin_side, bands, clearance, site_w, origin):
+    """The first site position at or east of x whose pin edge no strap crosses."""
+    for step in range(200):
+        place = snap_up(x, site_w, origin) + step * site_w
+        edge = place if pin_side == "west" else place + width
+        if not bands or pin_edge_clear(edge, pin_side, bands, clearance):
+            return place
+    sys.exit(f"floorplan: no place near x = {x:.3f} keeps the pin edge clear of the straps")
 
 
 def place_macros(design, settings, core):
@@ -72,6 +109,12 @@ def place_macros(design, settings, core):
     if missing or pdp is None or len(banks) != 2 * len(pairs):
         sys.exit(f"floorplan: bank SRAMs found {sorted(banks)}, missing {missing}, PDP {pdp is not None}")
 
+    # Where the settings give the supply straps, no strap may cross the strip inside a macro's
+    # pin edge, so that no grid via lands beside the pins.
+    bands = strap_bands(settings, core)
+    clearance = settings.get("grid", {}).get("pin_clearance", 0.0)
+    pin_keepout = sram.get("pin_keepout", 0.0)
+
     places = []
     keepouts = []
     channels = []
@@ -90,21 +133,25 @@ def place_macros(design, settings, core):
                 band[0] = max(band[0], y + height + halo)
 
             # Set A is mirrored so that its pins face east into the channel, set B keeps them west.
-            x_a = x
+            x_a = clear_position(x, width, "east", bands, clearance, site_w, core[0])
+            if x_a != x and x == core[0]:
+                sys.exit(f"floorplan: pair {pair} cannot stand flush with the core's edge with its pin edge clear")
             channel_start = snap_up(x_a + width, site_w, core[0])
-            x_b = channel_start + math.ceil(sram["channel"] / site_w - 1e-9) * site_w
+            x_b = clear_position(channel_start + math.ceil(sram["channel"] / site_w - 1e-9) * site_w,
+                                 width, "west", bands, clearance, site_w, core[0])
             places.append((set_a["name"], "MY", x_a, y))
             places.append((set_b["name"], "R0", x_b, y))
-            keepouts += halo_boxes(x_a, y, width, height, halo, "east")
-            keepouts += halo_boxes(x_b, y, width, height, halo, "west")
+            keepouts += halo_boxes(x_a, y, width, height, halo, "east", pin_keepout)
+            keepouts += halo_boxes(x_b, y, width, height, halo, "west", pin_keepout)
             channels.append((pair, channel_start, x_b))
             x = snap_up(x_b + width + 2 * halo, site_w, core[0])
 
     # The PDP SRAM sits east of the centre with its pins facing west into the lane.
-    x_pdp = snap_up(core[0] + sram["pdp_x"] * (core[2] - core[0]), site_w, core[0])
+    x_pdp = clear_position(core[0] + sram["pdp_x"] * (core[2] - core[0]), pdp["width"], "west",
+                           bands, clearance, site_w, core[0])
     y_pdp = snap_down((core[1] + core[3] - pdp["height"]) / 2, sram["grid"])
     places.append((pdp["name"], "R0", x_pdp, y_pdp))
-    keepouts += halo_boxes(x_pdp, y_pdp, pdp["width"], pdp["height"], halo, "west")
+    keepouts += halo_boxes(x_pdp, y_pdp, pdp["width"], pdp["height"], halo, "west", pin_keepout)
 
     keepouts = [box for box in (keepout(b, core) for b in keepouts) if box]
     return places, keepouts, channels, band
@@ -179,6 +226,9 @@ def main():
     for name, layer, x, y in pins:
         print(f"  {{{{{name}}} {layer} {x:.4f} {y:.4f}}}")
     print("}")
+    if settings.get("grid"):
+        grid = settings["grid"]
+        print(f"set strap_grid {tcl_list([grid[key] for key in ('strap_width', 'strap_spacing', 'strap_pitch', 'strap_offset')])}")
 
     if args.plan:
         plan = {"die": die, "core": core, "utilization": utilization, "cell_area": design["cell_area"],

@@ -56,9 +56,9 @@ $(addprefix $(DRC_DRAWS)/seed_,$(DRC_SEEDS)): $(DRC_DRAWS)/seed_%: $(LAYOUT)/6_f
 	signoff run signoff/$(DESIGN)$(CONFIG_TAG).toml -D build=$(LAYOUT) --only drc --seed $* -j $(DRC_THREADS) --out $@ > $@.txt 2>&1; \
 	  status=$$?; tail -n 3 $@.txt; test $$status -eq 0 && tail -n 1 $@.txt | grep -q "^SIGNOFF PARTIAL"
 
-drc-draws: $(addprefix $(DRC_DRAWS)/seed_,$(DRC_SEEDS)) | $(if $(CONFIG_TAG),$(LAYOUT)/reports/masks.txt)
+drc-draws: $(addprefix $(DRC_DRAWS)/seed_,$(DRC_SEEDS)) | $(if $(filter eco1,$(SIGNED)),$(LAYOUT)/reports/masks.txt)
 	@$(PYTHON) scripts/drc_coverage.py $(SIGNOFF_OUT)/$(DESIGN)$(CONFIG_TAG) $^ --def $(FINAL_DEF) \
-	  $(if $(CONFIG_TAG),--required $(LAYOUT)/reports/eco_windows.txt --unreached $(DRC_UNREACHED)) \
+	  $(if $(filter eco1,$(SIGNED)),--required $(LAYOUT)/reports/eco_windows.txt --unreached $(DRC_UNREACHED)) \
 	  > $(SIGNOFF_OUT)/drc_coverage.txt; status=$$?; cat $(SIGNOFF_OUT)/drc_coverage.txt; exit $$status
 
 # WINDOWS THAT NO DRAW REACHED
@@ -82,6 +82,23 @@ check-drc-windows-fails: $(BUILD)/6_final.gds $(LAYOUT)/6_final.gds scripts/drc_
 	@test -f $(DRC_UNREACHED) || (echo "FAIL $(DRC_UNREACHED) is missing: run make drc-draws first"; exit 1)
 	$(call expect_failure,drc_windows,$(PYTHON) scripts/drc_windows.py $(DRC_WINDOWS_ARGS) \
 	  --out $(SIGNOFF_OUT)/drc_windows_bad --inject,is in the fix's clip only)
+
+# SRAM STRAP SPACING
+# No M4 shape may come within the deck's M4.S.2 spacing of a supply grid pad on an SRAM, over
+# the whole die. Release 2.1's base has 18 such places, where pin wires end 39 nm from the VSS
+# pads at the west edges of u_set_b_1 and u_set_b_3, so the bad case runs on that layout. Its
+# files are named outright, because BUILD moves with the variant, and are no prerequisites, so
+# that the bad case never rebuilds release 2.1: it runs where release 2.1's layout is built.
+STRAP_SPACING_ARGS = --lef $(TECH_LEF) $(MACRO_LEFS) --deck $(PLATFORM_DIR)/drc/asap7.lydrc
+STRAP_BAD_LAYOUT = build/$(DESIGN)
+
+.PHONY: check-strap-spacing check-strap-spacing-fails
+check-strap-spacing: $(LAYOUT)/6_final.gds $(FINAL_DEF) scripts/sram_strap_spacing.py
+	$(PYTHON) scripts/sram_strap_spacing.py $(LAYOUT)/6_final.gds $(FINAL_DEF) $(STRAP_SPACING_ARGS)
+
+check-strap-spacing-fails: scripts/sram_strap_spacing.py
+	$(call expect_failure,strap_spacing,$(PYTHON) scripts/sram_strap_spacing.py $(STRAP_BAD_LAYOUT)/6_final.gds \
+	  $(STRAP_BAD_LAYOUT)/6_final.def $(STRAP_SPACING_ARGS),^FAIL 18 places where M4 comes within 40 nm)
 
 # POWER RUNS
 $(addprefix signoff-power-,$(POWER_RUNS)): signoff-power-%: $(SIGNOFF_INPUTS)
@@ -163,7 +180,8 @@ check-vt-share: $(FINAL_NETLIST)
 # against the placed one, register by register. The direct proof of the final netlist against
 # the RTL ends without an answer, because its search finds no relation between the registers
 # within the budget. An undecided proof fails.
-ifeq ($(SIGNED),base)
+# A derivative's RTL is already the patched copy, so its proof is the base's.
+ifneq ($(filter base $(VARIANT),$(SIGNED)),)
 check-final-equivalence: equivalence $(FINAL_NETLIST) $(BUILD)/3_5_placed.v
 	$(call run_netlist_equivalence,$(SIGNOFF_OUT)/equivalence,$(BUILD)/3_5_placed.v,$(FINAL_NETLIST),scan_out,scan_en)
 else
@@ -241,7 +259,8 @@ report-worst-paths: $(addprefix $(WORST)/,$(addsuffix .rpt,$(WORST_RUNS)))
 	  --check $(call worst_word,$(run),3) --title "$(subst _, ,$(run))" --against $(call signoff_report,$(run)) && echo &&) true
 
 check-utilization: $(FINAL_DEF) $(SYNTH_NETLIST)
-	$(PYTHON) scripts/utilization.py $(FINAL_DEF) --synth $(SYNTH_NETLIST) --lef $(SC_LEFS) $(MACRO_LEFS)
+	$(PYTHON) scripts/utilization.py $(FINAL_DEF) --synth $(SYNTH_NETLIST) --lef $(SC_LEFS) $(MACRO_LEFS) \
+	  --target $(UTILIZATION_TARGET)
 
 # BAD INPUTS
 # Every script must fail on its own bad input, and say why.
@@ -324,7 +343,8 @@ GRADE_STEPS = signoff-run signoff-power check-power-ratios report-macro-power re
 # here rather than with the other bad cases in CI.
 SIGNOFF_STEPS = report-threshold-power check-routed-clock-tree check-scan check-scan-macro-clocks check-four-state \
   check-vt-share check-utilization check-final-equivalence report-hold-buffers \
-  $(if $(CONFIG_TAG),eco-masks check-eco-endpoints check-scan-macro-clocks-fails check-eco-masks-fails)
+  $(if $(filter eco1,$(SIGNED)),eco-masks check-eco-endpoints check-scan-macro-clocks-fails check-eco-masks-fails) \
+  $(if $(filter compact,$(SIGNED)),check-strap-spacing)
 
 # signoff_step TARGET, GRADE
 define signoff_step

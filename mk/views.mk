@@ -65,7 +65,7 @@ VIEW_HELD_ARGUMENT = --held $(foreach mode,$(VIEW_MODES),$(mode):$(VIEW_HELD_$(m
 $(VIEWS)/%: private BUILD := $(LAYOUT)
 $(VIEW_WORK)/%: private BUILD := $(LAYOUT)
 
-ifeq ($(SIGNED),base)
+ifneq ($(filter base $(VARIANT),$(SIGNED)),)
 $(FINAL_SPEF): $(BUILD)/6_1_fill.odb
 	@test -f $@
 endif

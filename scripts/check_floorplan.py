@@ -166,7 +166,7 @@ def halo_boxes(box, pin_side):
     return boxes
 
 
-def check_outline(check, design, plan):
+def check_outline(check, design, plan, utilization):
     die = design.die
     die_ratio = (die[2] - die[0]) / (die[3] - die[1])
     check.expect(abs(die_ratio - ASPECT) < 0.005, f"outline is {die_ratio:.3f}:1, not 3:2")
@@ -174,8 +174,8 @@ def check_outline(check, design, plan):
         core = plan["core"]
         core_ratio = (core[2] - core[0]) / (core[3] - core[1])
         check.expect(abs(core_ratio - ASPECT) < 0.005, f"core is {core_ratio:.3f}:1, not 3:2")
-        check.expect(abs(plan["utilization"] - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                     f"starting utilization {100 * plan['utilization']:.1f}% is not {100 * UTILIZATION:.0f}% within a point")
+        check.expect(abs(plan["utilization"] - utilization) <= UTILIZATION_TOLERANCE,
+                     f"starting utilization {100 * plan['utilization']:.1f}% is not {100 * utilization:.0f}% within a point")
         check.expect(all(abs(a - b) < 0.01 for a, b in zip(plan["die"], die)), "die differs from the floorplan plan")
 
 
@@ -372,6 +372,7 @@ def main():
     parser.add_argument("--settings", default="flow/config.mk")
     parser.add_argument("--floorplan", default="flow/floorplan.toml")
     parser.add_argument("--limits", default="signoff/prach.limits.toml")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION, help="starting utilization of the outline")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -388,14 +389,14 @@ def main():
 
     check = Checker()
     check.expect(fp_settings["outline"]["aspect"] == ASPECT, "the flow's outline is not 3:2")
-    check.expect(abs(fp_settings["outline"]["utilization"] - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    check.expect(abs(fp_settings["outline"]["utilization"] - args.utilization) <= UTILIZATION_TOLERANCE,
                  "the flow's starting utilization is off target")
     check.expect(fp_settings["sram"]["channel"] >= CHANNEL_MIN, "the flow's pair channel is under 14 um")
     check.expect(abs(fp_settings["sram"]["halo"] - HALO) < 0.5, "the flow's halo is not 5 um")
     check.expect(plan is not None, f"no floorplan plan at {plan_path}")
 
     design = Def(args.def_file)
-    check_outline(check, design, plan)
+    check_outline(check, design, plan, args.utilization)
     check_macros(check, design, sizes, fp_settings)
     check_pins(check, design)
     check_layers(check, design, settings, limits)

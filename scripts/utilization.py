@@ -96,6 +96,7 @@ def main():
     parser.add_argument("--synth", required=True, help="synthesized netlist")
     parser.add_argument("--top", default="prach_top")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
+    parser.add_argument("--target", type=float, default=TARGET, help="starting utilization of the outline")
     args = parser.parse_args()
 
     sizes, blocks, sites = read_lef(args.lef)
@@ -115,14 +116,14 @@ def main():
     print(f"outline: {die_width:.2f} x {die_height:.2f} um, {aspect:.4f}:1 (target 3:2)")
     print(f"core: {core_width:.2f} x {core_height:.2f} um, {core_area:.1f} um2")
     print(f"synthesized cells {synth_cells:.1f} um2, macros {macros:.1f} um2")
-    print(f"starting utilization: {100 * starting:.2f}% (target {100 * TARGET:.0f}% within {100 * TOLERANCE:.0f} point)")
+    print(f"starting utilization: {100 * starting:.2f}% (target {100 * args.target:.0f}% within {100 * TOLERANCE:.0f} point)")
     print(f"final utilization: {100 * final:.2f}% (cells {cells:.1f} um2, taps {taps:.1f} um2, "
           f"macros {macros:.1f} um2; fill and decap left out)")
 
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
         failures.append(f"the outline is {aspect:.4f}:1, not 3:2")
-    if abs(starting - TARGET) > TOLERANCE:
-        failures.append(f"the starting utilization is {100 * starting:.2f}%, off {100 * TARGET:.0f}% by more than a point")
+    if abs(starting - args.target) > TOLERANCE:
+        failures.append(f"the starting utilization is {100 * starting:.2f}%, off {100 * args.target:.0f}% by more than a point")
     if macros == 0.0:
         failures.append("no macros in the design")
     for failure in failures:

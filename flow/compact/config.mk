@@ -1,0 +1,15 @@
+# COMPACT DERIVATIVE
+# Release 2.1's RTL with ECO 1's patches, built on a smaller outline with its own floorplan and
+# power grid. Every other setting is release 2.1's.
+DESIGN_JSON = $(BUILD)/design.json
+FLOORPLAN_SETTINGS = flow/compact/floorplan.toml
+PDN_SCRIPT = flow/compact/pdn.tcl
+FLOORPLAN_LIMITS = signoff/prach_compact.limits.toml
+UTILIZATION_TARGET = 0.62
+
+# Hold repair mends only the ends under its margin (record "Release 3.0")
+HOLD_REPAIR = missed
+
+# The placer's target density keeps release 2.1's headroom over the smallest feasible density:
+# 0.60 against 0.54 there, 0.75 against 0.68 here.
+PLACE_DENSITY = 0.75
