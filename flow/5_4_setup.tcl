@@ -3,9 +3,18 @@ set from_stage 5_3_trim
 source flow/load.tcl
 
 set ::clock_tree_built 1
+
+# The constraints set the port budgets from the clock's mean arrival when they are read. Release
+# 2.1 reads them before the extracted wires (EXTRACTED_BUDGETS = 0). Sign-off reads the wires
+# first, and so do these stages with EXTRACTED_BUDGETS = 1.
+if {$::env(EXTRACTED_BUDGETS)} {
+  read_spef $build/5_3_trim.spef
+}
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
-read_spef $build/5_3_trim.spef
+if {!$::env(EXTRACTED_BUDGETS)} {
+  read_spef $build/5_3_trim.spef
+}
 set_dont_use $::env(LAYOUT_DONT_USE)
 
 # SETUP BY THRESHOLD

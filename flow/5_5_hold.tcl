@@ -5,16 +5,26 @@ source flow/load.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set ::clock_tree_built 1
+
+# The constraints set the port budgets from the clock's mean arrival when they are read. Release
+# 2.1 reads them before the extracted wires (EXTRACTED_BUDGETS = 0). Sign-off reads the wires
+# first, and so do these stages with EXTRACTED_BUDGETS = 1.
+if {$::env(EXTRACTED_BUDGETS)} {
+  read_spef $build/5_3_trim.spef
+}
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
-read_spef $build/5_3_trim.spef
+if {!$::env(EXTRACTED_BUDGETS)} {
+  read_spef $build/5_3_trim.spef
+}
 set_dont_use $::env(LAYOUT_DONT_USE)
 
 # HOLD ECO
 # The routed wires take up to 3 ps from the hold margins that were repaired on global-route
-# wires, so endpoints under 11 ps at FF on the extracted wires take hold buffers here. Only the
-# new cells may move, and only the nets whose pins changed or moved are routed again.
-set margin 11
+# wires, so endpoints under the margin (11 ps at FF, HOLD_ECO_MARGIN) on the extracted wires take
+# hold buffers here. Only the new cells may move, and only the nets whose pins changed or moved are
+# routed again.
+set margin $::env(HOLD_ECO_MARGIN)
 set locations [dict create]
 set pins [dict create]
 foreach inst [$block getInsts] {
@@ -27,7 +37,12 @@ set setup_before [sta::worst_slack -max -corner slow]
 set hold_before [sta::worst_slack -min -corner fast]
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin {*}$::env(HOLD_REPAIR_OPTIONS)
+# HOLD_ECO_SETUP_MARGIN, where given, is the setup slack that the hold buffers may not eat into.
+set setup_guard {}
+if {$::env(HOLD_ECO_SETUP_MARGIN) ne ""} {
+  set setup_guard [list -setup_margin $::env(HOLD_ECO_SETUP_MARGIN)]
+}
+repair_timing -hold -hold_margin $margin {*}$setup_guard {*}$::env(HOLD_REPAIR_OPTIONS)
 
 set held {}
 foreach inst [$block getInsts] {

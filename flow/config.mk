@@ -48,6 +48,13 @@ PLACE_SETUP_MARGIN = 20
 # Hold repair at every stage: padded (ends that meet the margin may take buffers too) or missed
 # (only ends under the margin)
 HOLD_REPAIR = padded
+# Hold margin in ps of the hold ECO on the extracted wires
+HOLD_ECO_MARGIN = 11
+# Setup slack in ps that the hold ECO keeps, if any
+HOLD_ECO_SETUP_MARGIN =
+# Port budgets from the extracted clock arrival in the stages on extracted wires (1), or from the
+# arrival before extraction (0)
+EXTRACTED_BUDGETS = 0
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 

@@ -13,3 +13,10 @@ HOLD_REPAIR = missed
 # The placer's target density keeps release 2.1's headroom over the smallest feasible density:
 # 0.60 against 0.54 there, 0.75 against 0.68 here.
 PLACE_DENSITY = 0.75
+
+# Without padding, the hold ECO's margin is all that hold keeps in hand for sign-off's own
+# extraction, which read 0.6 ps below the flow's on release 2.1. The ECO's buffers may not take
+# setup below 25 ps, and the stages on extracted wires set the port budgets as sign-off does.
+HOLD_ECO_MARGIN = 13.5
+HOLD_ECO_SETUP_MARGIN = 25
+EXTRACTED_BUDGETS = 1
