@@ -317,6 +317,23 @@ check-scripts-fail: check-clock-tree-fails check-equivalence-fails
 	$(call expect_failure,power_missing,$(PYTHON) scripts/power_ratios.py --full $(POWER_CASES)/full.json \
 	  --half $(POWER_CASES)/half_no_macro.json --idle $(POWER_CASES)/none.json,^FAIL half: no macro_power_mw)
 
+# Hold buffers that reach an SRAM input through an inverter, a scan flop's SI and a D pin must each
+# count to their own class.
+.PHONY: check-hold-buffer-classes
+check-hold-buffer-classes:
+	@mkdir -p $(SCRIPT_CASES)
+	@$(PYTHON) scripts/hold_buffers.py tests/cases/hold_buffers_classes.v --lef $(SC_LEFS) \
+	  > $(SCRIPT_CASES)/hold_buffers_classes.txt 2>&1; status=$$?; cat $(SCRIPT_CASES)/hold_buffers_classes.txt; \
+	  if [ $$status -eq 0 ] && grep -q "^sram  *1 " $(SCRIPT_CASES)/hold_buffers_classes.txt \
+	    && grep -q "^scan  *1 " $(SCRIPT_CASES)/hold_buffers_classes.txt \
+	    && grep -q "^functional  *1 " $(SCRIPT_CASES)/hold_buffers_classes.txt; then \
+	    echo "hold_buffers: counted each buffer of the case to its own class, as it must"; \
+	  else \
+	    echo "hold_buffers: did not count each buffer of the case to its own class"; exit 1; \
+	  fi
+
+check-scripts-fail: check-hold-buffer-classes
+
 # Release 1.1 clocked its bank macros on every cycle, so its power runs must fail the pulse check.
 # The cases keep only the macro rows of the instance tables.
 MACRO_PINS_1_1 = $(POWER_CASES)/macro_pins_1_1

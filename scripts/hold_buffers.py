@@ -1,8 +1,8 @@
 """Count the hold buffers of a flat netlist by the class of path that they delay.
 
 A hold buffer is a cell whose instance name starts with 'hold' (the name that the layout's
-hold repair gives). Each is followed forward through buffers until the pins it feeds, and it
-counts to the class of those pins:
+hold repair gives). Each is followed forward through buffers and inverters until the pins it
+feeds, and it counts to the class of those pins:
 
   scan        the SI pin of a scan flop (a shift path, Q to SI)
   scan_enable the SE pin of a scan flop or a clock gate's test enable
@@ -10,11 +10,16 @@ counts to the class of those pins:
   output      an output port
   functional  any other pin (D pins, clock gate enables, logic)
 
+The walk passes through the kit's single-input cells, whose master name begins with BUF, INV or
+HB (BUFx2_ASAP7_75t_R, INVxp67_ASAP7_75t_L, HB1xp67_ASAP7_75t_SL), from pin A to pin Y. Every
+other cell ends it, clock inverters (CKINVDC) included. The walk back from a scan flop's SI pin
+to the flop that launches the hop passes through the same cells.
+
 A buffer whose pins fall in more than one class counts to each of them under 'shared', so that
 the classes add up to the number of buffers. Scan hops are also counted by the threshold of the
-flop that launches them (RVT, LVT, SLVT), with the share that passes through a hold buffer. The area of each class is summed from the cells'
-LEF sizes. The script fails when the netlist names no hold buffer it can follow, or a cell
-that no LEF gives.
+flop that launches them (RVT, LVT, SLVT), with the share that passes through a hold buffer. The
+area of each class is summed from the cells' LEF sizes. The script fails when the netlist names
+no hold buffer it can follow, or a cell that no LEF gives.
 
     python3 scripts/hold_buffers.py NETLIST --lef LEF... [--json OUT]
 """
@@ -27,6 +32,8 @@ from collections import Counter, defaultdict
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*;\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(")
 MACROS = ("fakeram", "fakeregfile")
+MASTER = re.compile(r"([A-Z]+)\d*x\w*_ASAP7_75t_(R|L|SL)$")
+THROUGH = {"BUF", "INV", "HB"}
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L", "rd_out"}
 
 
@@ -92,6 +99,12 @@ def read_areas(lefs):
     return areas
 
 
+def kind(cell):
+    """Family and threshold of a kit cell (INVxp67_ASAP7_75t_L is INV, L), else None, None."""
+    match = MASTER.match(cell)
+    return match.groups() if match else (None, None)
+
+
 def is_output(cell, pin):
     if cell.startswith(MACROS):
         return pin == "rd_out"
@@ -121,26 +134,34 @@ def main():
     if not holds:
         fail(f"{args.netlist} names no hold buffer")
 
-    def sinks(name, seen):
+    def sinks(hold):
         classes = set()
-        net = outputs.get(name)
-        if net is None:
-            fail(f"hold buffer {name} drives no net")
-        # A bit of an output bus is named by its bus and index.
-        if net in ports or re.sub(r"\[\d+\]$", "", net) in ports:
-            classes.add("output")
-        for load, cell, pin in loads[net]:
-            if cell.startswith(("BUF", "HB")) and load not in seen:
-                seen.add(load)
-                classes |= sinks(load, seen)
-            elif cell.startswith(MACROS):
-                classes.add("sram")
-            elif cell.startswith("SDFH") and pin == "SI":
-                classes.add("scan")
-            elif (cell.startswith("SDFH") and pin == "SE") or (cell.startswith("ICG") and pin == "SE"):
-                classes.add("scan_enable")
-            else:
-                classes.add("functional")
+        seen = {hold}
+        stack = [hold]
+        while stack:
+            name = stack.pop()
+            net = outputs.get(name)
+            if net is None:
+                fail(f"hold buffer {hold} drives no net" if name == hold
+                     else f"{name}, after hold buffer {hold}, drives no net")
+
+            # A bit of an output bus is named by its bus and index.
+            if net in ports or re.sub(r"\[\d+\]$", "", net) in ports:
+                classes.add("output")
+            for load, cell, pin in loads[net]:
+                family = kind(cell)[0]
+                if family in THROUGH and pin == "A":
+                    if load not in seen:
+                        seen.add(load)
+                        stack.append(load)
+                elif cell.startswith(MACROS):
+                    classes.add("sram")
+                elif family == "SDFH" and pin == "SI":
+                    classes.add("scan")
+                elif family in ("SDFH", "ICG") and pin == "SE":
+                    classes.add("scan_enable")
+                else:
+                    classes.add("functional")
         return classes
 
     count = Counter()
@@ -149,7 +170,7 @@ def main():
         cell = insts[name][0]
         if cell not in areas:
             fail(f"no LEF gives the size of {cell}")
-        classes = sinks(name, {name})
+        classes = sinks(name)
         if not classes:
             fail(f"hold buffer {name} feeds no pin")
         label = classes.pop() if len(classes) == 1 else "shared"
@@ -166,18 +187,19 @@ def main():
     hops = Counter()
     buffered = Counter()
     for name, (cell, pins) in insts.items():
-        if not cell.startswith("SDFH") or not pins.get("SI"):
+        if kind(cell)[0] != "SDFH" or not pins.get("SI"):
             continue
-        net, through_hold = pins["SI"][0], False
-        while net in drivers:
+        net, through_hold, passed = pins["SI"][0], False, set()
+        while net in drivers and net not in passed:
+            passed.add(net)
             source = drivers[net]
             source_cell, source_pins = insts[source]
-            if source_cell.startswith("SDFH"):
-                flavour = source_cell.rsplit("_", 1)[1]
+            family, flavour = kind(source_cell)
+            if family == "SDFH":
                 hops[flavour] += 1
                 buffered[flavour] += through_hold
                 break
-            if not source_cell.startswith(("BUF", "HB")) or not source_pins.get("A"):
+            if family not in THROUGH or not source_pins.get("A"):
                 break
             through_hold |= source.split("/")[-1].startswith("hold")
             net = source_pins["A"][0]

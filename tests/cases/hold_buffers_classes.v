@@ -1,0 +1,24 @@
+module tiny_top (clk, d, scan_en, scan_in, ce, we, addr, wd, rd, q);
+  input clk;
+  input d;
+  input scan_en;
+  input scan_in;
+  input ce;
+  input we;
+  input [7:0] addr;
+  input [62:0] wd;
+  output [63:0] rd;
+  output q;
+  wire launch_qn;
+  wire hold_sram;
+  wire wd_first;
+  wire hold_scan;
+  wire hold_data;
+  SDFHx1_ASAP7_75t_R launch (.CLK(clk), .D(d), .SE(scan_en), .SI(scan_in), .QN(launch_qn));
+  BUFx2_ASAP7_75t_R hold1 (.A(launch_qn), .Y(hold_sram));
+  INVx1_ASAP7_75t_L wd_inverter (.A(hold_sram), .Y(wd_first));
+  fakeram_256x64 ram (.clk(clk), .ce_in(ce), .we_in(we), .addr_in(addr), .wd_in({wd, wd_first}), .rd_out(rd));
+  BUFx2_ASAP7_75t_R hold2 (.A(launch_qn), .Y(hold_scan));
+  BUFx2_ASAP7_75t_R hold3 (.A(d), .Y(hold_data));
+  SDFHx1_ASAP7_75t_L capture (.CLK(clk), .D(hold_data), .SE(scan_en), .SI(hold_scan), .QN(q));
+endmodule
