@@ -146,12 +146,14 @@ def place_macros(design, settings, core):
             channels.append((pair, channel_start, x_b))
             x = snap_up(x_b + width + 2 * halo, site_w, core[0])
 
-    # The PDP SRAM sits east of the centre with its pins facing west into the lane.
-    x_pdp = clear_position(core[0] + sram["pdp_x"] * (core[2] - core[0]), pdp["width"], "west",
+    # The PDP SRAM sits east of the centre with its pins facing west into the lane, or east
+    # (mirrored) where the settings turn them to the combiner and peak picker.
+    pdp_side = sram.get("pdp_pin_side", "west")
+    x_pdp = clear_position(core[0] + sram["pdp_x"] * (core[2] - core[0]), pdp["width"], pdp_side,
                            bands, clearance, site_w, core[0])
     y_pdp = snap_down((core[1] + core[3] - pdp["height"]) / 2, sram["grid"])
-    places.append((pdp["name"], "R0", x_pdp, y_pdp))
-    keepouts += halo_boxes(x_pdp, y_pdp, pdp["width"], pdp["height"], halo, "west", pin_keepout)
+    places.append((pdp["name"], "R0" if pdp_side == "west" else "MY", x_pdp, y_pdp))
+    keepouts += halo_boxes(x_pdp, y_pdp, pdp["width"], pdp["height"], halo, pdp_side, pin_keepout)
 
     keepouts = [box for box in (keepout(b, core) for b in keepouts) if box]
     return places, keepouts, channels, band

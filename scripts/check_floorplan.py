@@ -234,9 +234,10 @@ def check_macros(check, design, sizes, fp_settings):
                 covered[y] += max(0.0, min(x2, east[0]) - max(x1, west[2]))
         check.expect(covered and min(covered.values()) >= CHANNEL_MIN - 0.06,
                      f"pair {pair}: the channel holds under {CHANNEL_MIN} um of rows")
+    pdp_side = sram.get("pdp_pin_side", "west")
     for name, component in pdp:
         if name in boxes:
-            check.expect(boxes[name][1] == "west", f"PDP SRAM {name} does not face its pins west")
+            check.expect(boxes[name][1] == pdp_side, f"PDP SRAM {name} does not face its pins {pdp_side}")
 
     # Halos on the sides without pins, none on the pin side.
     row_boxes = [(x1, y, x2, y + 0.27) for x1, y, x2 in design.rows]

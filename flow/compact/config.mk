@@ -20,3 +20,8 @@ PLACE_DENSITY = 0.75
 HOLD_ECO_MARGIN = 13.5
 HOLD_ECO_SETUP_MARGIN = 25
 EXTRACTED_BUDGETS = 1
+
+# The layout's repairs may not turn a scan flop into SLVT. SLVT flops launch scan hops and short
+# lane paths with a clock to output 9 ps below RVT's at FF, and on release 2.1 most of the 1,090
+# that repair made were not needed for setup, while a third of their hops took hold buffers.
+LAYOUT_DONT_USE += SDFH*_ASAP7_75t_SL
