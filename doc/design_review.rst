@@ -7,7 +7,8 @@ second reading of the plan, after the specification had been written. Row D3 is 
 release 1.0, found by a sweep of the reference model after release and fixed in release 1.1.
 Row D4 comes from release 1.1's power runs and is fixed in release 1.2. Row S1 comes from the
 1.2 GHz speed grade of release 2.0, and row E1 from release 2.0's scan shift, fixed in release
-2.1 by a metal-only ECO.
+2.1 by a metal-only ECO. Rows C1 to C5 come from the compact derivative of release 3.0, worked
+through its smaller die against release 2.1's layout.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +169,54 @@ Row D4 comes from release 1.1's power runs and is fixed in release 1.2. Row S1 c
        high, and a capture edge clocks exactly the macros whose enable register holds a 1),
        failing on the base's netlist; the proof of the fix's netlist against the patched RTL;
        sign-off of the fix at both grades with its frozen tables.
+   * - C1
+     - Congestion on the compact die. Release 2.1's global route already overflowed by one track
+       at 10 gcell edges, at the bank channels' pin edges (x 32.5 and 75.2 um) and at the
+       register file's west pin edge (x 143.6 to 144.8 um). On the compact die the band between
+       the bank rows shrinks from 51.8 to 40.4 um and the same cells fill 69% of the core where
+       they filled 59%.
+     - high
+     - Bank channels of 17 um, no M9 strap across an SRAM's pin edge (row C5), the register file
+       mirrored with its pins facing its users to the east, and a placement density of 0.75
+       (specification, Compact derivative).
+     - The trials' global routes and congestion maps (record "Release 3.0 trials"); the final
+       layout's global route and detailed route; sign-off's routing and DRC checks.
+   * - C2
+     - Static drop on the compact die. Release 2.1's 1.2 GHz power on 14.7% less area raises the
+       current in each strap by about 17%, which takes the worst drop of 1.44% (VSS) to about
+       1.7%, 0.3 points from the 2% limit, with the clock root buffer near the die's centre and
+       the register file's rail stubs as the known hot spots.
+     - medium
+     - Release 2.1's grid is kept and the rail stubs beside the register file stay free of
+       cells on its new pin side.
+     - Sign-off's IR check at both grades, taking the 1.2 GHz power run.
+   * - C3
+     - SRAM clock leads. The macros move (pairs 1 and 3 east, the register file mirrored), so
+       every macro clock gate's branch is tapped anew; a lead outside review R7's 25 to 45 ps
+       breaks hold at the macro inputs or setup from their outputs.
+     - medium
+     - The branches are built by the flow's macro clock step as in release 2.1 and trimmed on
+       the extracted wires.
+     - The routed clock-tree check at SS, TT and FF on the final layout.
+   * - C4
+     - Hold buffers. Release 2.1's hold repair padded ends that already met their margin, up to
+       about 19 ps: 2,170 of its 2,739 hold buffers went to such ends, and on a die at 69% each
+       buffer takes a site in a full row. With the padding off, the stages that read the
+       constraints before the extracted wires set the port budgets on the wrong clock arrival:
+       scan_in[15] to u_banks/u_set_a_0 read 13.40 ps of hold in the stage and 8.72 ps as
+       sign-off reads it.
+     - medium
+     - Hold repair of missed ends only, a hold ECO margin of 13.5 ps that keeps 25 ps of setup,
+       the extracted wires read before the constraints, and no SLVT scan flop from the layout's
+       repairs (specification, Compact derivative).
+     - Sign-off's hold at FF of at least +10 ps at both grades; ``make report-hold-buffers`` on
+       the derivative's final netlist against release 1.2's 2,068.
+   * - C5
+     - Release 2.1 has 18 places, at the west pin edges of ``u_set_b_1`` and ``u_set_b_3``, where
+       a pin's M4 wire ends 39 nm from a grid VIA45 pad on the SRAM's VSS pin, under the deck's
+       M4.S.2 spacing of 40 nm. Sign-off passed the windows that it drew there.
+     - low
+     - The floorplan keeps every M9 strap 0.5 um clear of the strip inside each SRAM pin edge,
+       so no grid via stands beside the pins.
+     - ``make check-strap-spacing`` (the whole-die query) on the derivative's GDS, and its bad case
+       ``check-strap-spacing-fails``, which finds the 18 places on release 2.1's base GDS.

@@ -708,6 +708,74 @@ name. The gates and tie cells are dont_touch, so no repair sizes, moves or remov
 flip-flops are left free, because the clock tree builder stops on a dont_touch flip-flop, and
 nothing drives them. Cell counts are given without the spares and with them.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is a compact derivative of release 2.1 for a second SoC. It has release 2.1's
+function, ports, pin edges and pin order, memories and layers on a smaller outline, and it is a
+full-mask layout made anew. Its RTL is release 2.1's, the frozen RTL with ECO 1's patches applied
+to a copy, with no other change. make builds it with ``VARIANT=compact`` from the settings in
+``flow/compact/`` into its own folder, and it is signed off at both grades with
+``signoff/prach_compact.toml`` and ``signoff/prach_1g2_compact.toml``.
+
+===================================  ==============================  ==============================
+figure                               release 2.1                     release 3.0
+===================================  ==============================  ==============================
+die (um)                             221.94 x 147.96, 32,838 um2     204.93 x 136.62, 27,998 um2
+core (um)                            218.70 x 145.80, 31,886 um2     201.69 x 134.46, 27,119 um2
+starting utilization                 52.9% (cells at RTL freeze)     62.1% (10,938.6 um2 of cells)
+placement density target             0.60                            0.75
+bank channel between pin edges       14.5 um                         17.0 um (pairs 0, 2), 19.0 um
+                                                                     (pairs 1, 3)
+register file                        R0 at (143.802, 57.168), pins   MY at (133.164, 51.504), pins
+                                     west                            east
+west pins (y, M4, 0.384 um pitch)    58.056 to 89.928                52.368 to 84.240
+east pins (y, M4, 0.384 um pitch)    58.236 to 89.724                52.566 to 84.054
+north pins (x, M5, 2.016 um pitch)   108.954 to 112.986              100.449 to 104.481
+===================================  ==============================  ==============================
+
+The outline keeps 3:2 and release 2.1's margins of 1.62 and 1.08 um around the core. At 62%
+starting utilization the die is 27,998 um2, 14.7% below release 2.1's and 502 um2 inside the
+28,500 um2 limit. The pins keep their edges and order: samples and scan inputs are centred on the
+band between the two bank rows on the west edge, reports and scan outputs on the height of the
+east edge, and ``clk`` at the middle of the north edge with ``rst_n`` and ``scan_en`` beside it.
+
+The floorplan was designed again from the data flow and from release 2.1's congestion, and judged
+in trial placements and global routes (record "Release 3.0 trials"):
+
+- The bank pairs stand as before on the north and south edges, set A flush with the core's west
+  edge. The channels grow from 14.5 to 17 um, because at 14.5 um the pair logic and the
+  canceller's multipliers left placement 62 ps short at 833 ps, and 17 um gave 14 ps.
+- No M9 strap crosses the 0.5 um strip inside an SRAM's pin edge. Release 2.1's grid put a stack
+  of vias on the VSS pin of two bank SRAMs right at their pin edge, 39 nm from the ends of pin
+  wires (the deck's M4.S.2 asks 40 nm), and its vias took the M6 tracks where the wires turn into
+  the pins. The floorplan moves a macro east by whole sites until its pin edge is clear, which
+  widens the channels of pairs 1 and 3 to 19 um.
+- The register file is mirrored so that its pins face east. Its only users, the combiner and the
+  peak picker, are placed east of it (median x 149 and 144 um against the file's 133 to 141 um),
+  and with the pins west their wires crossed the file on M6 and overflowed at its pin edge, as in
+  release 2.1. The rail stubs on its pin side (4.32 um) are kept free of cells as before.
+- The halos stay 5 um on the sides without pins.
+
+The supply grid keeps release 2.1's straps: M9 pairs of 0.8 um at a 5.4 um pitch, M8 at 10.8 um
+and stacks of four cut columns from the SRAMs' M4 pins. The 1.2 GHz power of release 2.1 then
+flows through 14.7% less area, which raises the current in each strap by about 17%. Release 2.1's
+worst drop at 1.2 GHz was 1.44% (VSS), so the derivative is expected near 1.7%, inside the 2%
+limit. Stacks of two columns on the SRAMs, tried to free M5 to M7 over the macros, gave more
+overflow, not less, and were not kept.
+
+The 120 spare-cell clusters follow release 2.1's plan (kinds, ``spare_cNNN_KIND`` names, clusters
+by the placed logic's density). On the trial placement every standard cell has a cluster within
+19 um (x plus y).
+
+Hold repair mends only the ends under its margin at each stage (10 ps at the clock tree, 5 ps at
+global route, 13.5 ps in the hold ECO on extracted wires), and the hold ECO keeps 25 ps of setup.
+Release 2.1's repair also padded every end up to about 19 ps, which gave 79% of its 2,739 hold
+buffers. The stages on extracted wires read the wires before the constraints, as sign-off does,
+so that the port budgets count from the extracted clock arrival. The layout's repairs may not
+turn a scan flop into SLVT, because an SLVT flop's clock to output at FF is 9 ps below RVT's and a
+third of the scan hops that SLVT flops launched took hold buffers.
+
 Clocking, reset and test
 ------------------------
 
