@@ -79,9 +79,14 @@ $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1)
 endef
 
 $(eval $(call layout_stage,2_1_floorplan,1_synth.v,flow/floorplan.py $(FLOORPLAN_SETTINGS)))
-$(eval $(call layout_stage,2_2_macros,2_1_floorplan.odb,))
-$(eval $(call layout_stage,2_3_pins,2_2_macros.odb,))
-$(eval $(call layout_stage,2_4_pdn,2_3_pins.odb,$(PDN_SCRIPT)))
+# The macro, pin and grid stages read the floorplan's geometry, which the floorplan stage writes
+# beside its database.
+$(BUILD)/floorplan_geometry.tcl: $(BUILD)/2_1_floorplan.odb
+	@test -f $@
+
+$(eval $(call layout_stage,2_2_macros,2_1_floorplan.odb,$(BUILD)/floorplan_geometry.tcl))
+$(eval $(call layout_stage,2_3_pins,2_2_macros.odb,$(BUILD)/floorplan_geometry.tcl))
+$(eval $(call layout_stage,2_4_pdn,2_3_pins.odb,$(PDN_SCRIPT) $(BUILD)/floorplan_geometry.tcl))
 $(eval $(call layout_stage,2_5_scan,2_4_pdn.odb,))
 $(eval $(call layout_stage,3_1_gplace,2_5_scan.odb,))
 $(eval $(call layout_stage,3_2_scan_chains,3_1_gplace.odb,))

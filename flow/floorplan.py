@@ -79,14 +79,26 @@ def pin_edge_clear(edge, pin_side, bands, clearance):
     return all(right <= low or left >= high for left, right in bands)
 
 
-def clear_position(x, width, pin_side, bands, clearance, site_w, origin):
-    """The first site position at or east of x whose pin edge no strap crosses."""
+def track_inset(edge, pin_side, track):
+    """Distance from a pin edge inwards to the nearest vertical track inside the macro."""
+    offset, pitch = track["offset"], track["pitch"]
+    if pin_side == "west":
+        return (offset - edge) % pitch
+    return (edge - offset) % pitch
+
+
+def clear_position(x, width, pin_side, bands, clearance, site_w, origin, track=None):
+    """The first site position at or east of x whose pin edge no strap crosses, and where a track
+    window is given, whose nearest track inside the pin edge lies within it."""
     for step in range(200):
         place = snap_up(x, site_w, origin) + step * site_w
         edge = place if pin_side == "west" else place + width
-        if not bands or pin_edge_clear(edge, pin_side, bands, clearance):
-            return place
-    sys.exit(f"floorplan: no place near x = {x:.3f} keeps the pin edge clear of the straps")
+        if bands and not pin_edge_clear(edge, pin_side, bands, clearance):
+            continue
+        if track and not track["inset"][0] - 1e-6 <= track_inset(edge, pin_side, track) <= track["inset"][1] + 1e-6:
+            continue
+        return place
+    sys.exit(f"floorplan: no place near x = {x:.3f} keeps the pin edge clear of the straps and on its tracks")
 
 
 def place_macros(design, settings, core):
@@ -150,7 +162,7 @@ def place_macros(design, settings, core):
     # (mirrored) where the settings turn them to the combiner and peak picker.
     pdp_side = sram.get("pdp_pin_side", "west")
     x_pdp = clear_position(core[0] + sram["pdp_x"] * (core[2] - core[0]), pdp["width"], pdp_side,
-                           bands, clearance, site_w, core[0])
+                           bands, clearance, site_w, core[0], sram.get("pdp_track"))
     y_pdp = snap_down((core[1] + core[3] - pdp["height"]) / 2, sram["grid"])
     places.append((pdp["name"], "R0" if pdp_side == "west" else "MY", x_pdp, y_pdp))
     keepouts += halo_boxes(x_pdp, y_pdp, pdp["width"], pdp["height"], halo, pdp_side, pin_keepout)

@@ -34,4 +34,27 @@ signoff-compact:
 
 views-compact:
 	$(COMPACT_MAKE) views
+
+# FLOORPLAN TRIALS
+# A trial lays the derivative out to global route in build/compact_NAME with the floorplan
+# runs/20_trials/NAME.toml, and TRIAL_SETTINGS for any other setting (PDN_SCRIPT=runs/20_trials/
+# pdn_t5.tcl for trial t5). It reuses the derivative's synthesized netlist. Its placed picture and
+# congestion map go side by side into runs/20_trials/NAME.png.
+TRIAL = t7
+TRIAL_SETTINGS =
+TRIAL_BUILD = build/compact_$(TRIAL)
+TRIAL_MAKE = $(COMPACT_MAKE) BUILD=$(TRIAL_BUILD) DESIGN_JSON=build/prach_compact/design.json \
+  FLOORPLAN_SETTINGS=runs/20_trials/$(TRIAL).toml $(TRIAL_SETTINGS)
+
+.PHONY: compact-trial
+compact-trial:
+	$(COMPACT_MAKE) build/prach_compact/1_synth.v
+	mkdir -p $(TRIAL_BUILD)/stamps
+	cp -p build/prach_compact/1_synth.v build/prach_compact/design.mk $(TRIAL_BUILD)/
+	cp -p build/prach_compact/stamps/1_synth $(TRIAL_BUILD)/stamps/
+	$(TRIAL_MAKE) place
+	$(TRIAL_MAKE) $(TRIAL_BUILD)/reports/4_1_cts_func.txt $(TRIAL_BUILD)/reports/5_1_grt_func.txt \
+	  $(TRIAL_BUILD)/reports/5_1_congestion.png
+	convert \( $(TRIAL_BUILD)/$(DESIGN)_placed.png -resize 560x \) \( $(TRIAL_BUILD)/reports/5_1_congestion.png \
+	  -resize x382 \) +append -colors 64 PNG8:runs/20_trials/$(TRIAL).png
 endif
