@@ -38,20 +38,20 @@ global route's overflow is given for the first route's last round (gcell edges) 
 after repair (gcells over capacity in the congestion map). Hold buffers are those of the clock
 tree and global route stages, before the hold ECO.
 
-=======  ==========  =========  ======  ======  ===========  ===========  ======
-run      placed      placed     tree    global  overflow,    overflow,    hold
-         setup (ps)  util.      setup   route   first route  after repair buffers
-=======  ==========  =========  ======  ======  ===========  ===========  ======
-2.1      -22.0       59%        -38.8   +13.4   10 edges     9 gcells     1,413
-t1       -62.2       70%        +9.5    +3.5    2 edges      0            1,166
-t2       -52.6       70%        +11.9   +14.6   9 edges      9 gcells     1,433
-t3       -62.2       70%        +9.5    +3.7    6 edges      0            456
-t4       -14.0       69%        +13.2   +14.2   22 edges     5 gcells     517
-t5       +13.8       69%        +9.7    +6.1    18 edges     6 gcells     311
-t6       +13.8       69%        +10.4   +3.6    24 edges     18 gcells    304
-t7       -8.0        69%        -36.9   +12.7   2 edges      0            529
-t8       +13.8       69%        +10.8   +10.6   21 edges     6 gcells     266
-=======  ==========  =========  ======  ======  ===========  ===========  ======
+=======  ==========  =========  ======  ======  ===========  =============  =======
+run      placed      placed     tree    global  overflow,    overflow,      hold
+         setup (ps)  util.      setup   route   first route  after repair   buffers
+=======  ==========  =========  ======  ======  ===========  =============  =======
+2.1      -22.0       59%        -38.8   +13.4   10 edges     9 gcells       1,413
+t1       -62.2       70%        +9.5    +3.5    2 edges      0              1,166
+t2       -52.6       70%        +11.9   +14.6   9 edges      9 gcells       1,433
+t3       -62.2       70%        +9.5    +3.7    6 edges      0              456
+t4       -14.0       69%        +13.2   +14.2   22 edges     5 gcells       517
+t5       +13.8       69%        +9.7    +6.1    18 edges     6 gcells       311
+t6       +13.8       69%        +10.4   +3.6    24 edges     18 gcells      304
+t7       -8.0        69%        -36.9   +12.7   2 edges      0              529
+t8       +13.8       69%        +10.8   +10.6   21 edges     6 gcells       266
+=======  ==========  =========  ======  ======  ===========  =============  =======
 
 Release 2.1's row is its base layout from the release build of commit ff85c43, measured the same
 way (its placed report was written again from its 3_3_dplace database).

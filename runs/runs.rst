@@ -376,6 +376,70 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 10 edges
      - 0 judged deck markers, LVS clean
      - 13,362 placed, 5,899 macros
+   * - `20_release_3_0_trials <20_release_3_0_trials.rst>`_ (compact die, 27,998 um2), trial t1
+     - global route
+     - -62.2 placed; +3.5 at global route
+     - 0 at global route
+     - +8.1
+     - 0 after repair
+     - not routed
+     - 19,343 with macros (global route)
+   * - `20_release_3_0_trials <20_release_3_0_trials.rst>`_ (compact die, 27,998 um2), trial t2
+     - global route
+     - -52.6 placed; +14.6
+     - 0 at global route
+     - +8.0
+     - 9 gcells after repair
+     - not routed
+     - 19,435 with macros (global route)
+   * - `20_release_3_0_trials <20_release_3_0_trials.rst>`_ (compact die, 27,998 um2), trial t3
+     - global route
+     - -62.2 placed; +3.7
+     - 0 at global route
+     - +5.3
+     - 0 after repair
+     - not routed
+     - 19,287 with macros (global route)
+   * - `20_release_3_0_trials <20_release_3_0_trials.rst>`_ (compact die, 27,998 um2), trial t4
+     - global route
+     - -14.0 placed; +14.2
+     - 0 at global route
+     - +5.2
+     - 5 gcells after repair
+     - not routed
+     - 19,051 with macros (global route)
+   * - `20_release_3_0_trials <20_release_3_0_trials.rst>`_ (compact die, 27,998 um2), trial t5
+     - global route
+     - +13.8 placed; +6.1
+     - 0 at global route
+     - +5.4
+     - 6 gcells after repair
+     - not routed
+     - 19,232 with macros (global route)
+   * - `20_release_3_0_trials <20_release_3_0_trials.rst>`_ (compact die, 27,998 um2), trial t6
+     - global route
+     - +13.8 placed; +3.6
+     - 0 at global route
+     - +5.5
+     - 18 gcells after repair
+     - not routed
+     - 19,118 with macros (global route)
+   * - `20_release_3_0_trials <20_release_3_0_trials.rst>`_ (compact die, 27,998 um2), trial t7
+     - global route
+     - -8.0 placed; +12.7
+     - 0 at global route
+     - +5.5
+     - 0 after repair
+     - not routed
+     - 19,123 with macros (global route)
+   * - `20_release_3_0_trials <20_release_3_0_trials.rst>`_ (compact die, 27,998 um2), trial t8
+     - global route
+     - +13.8 placed; +10.6
+     - 0 at global route
+     - +5.4
+     - 6 gcells after repair
+     - not routed
+     - 19,101 with macros (global route)
 
 Some sign-off runs built no layout. The power runs of release 1.1 are in "Macro power of release
 1.1", and runs 26 to 31, the default mutant draw and the draws with seeds 1 to 5, in "Mutant
