@@ -87,15 +87,31 @@ def track_inset(edge, pin_side, track):
     return (edge - offset) % pitch
 
 
-def clear_position(x, width, pin_side, bands, clearance, site_w, origin, track=None):
-    """The first site position at or east of x whose pin edge no strap crosses, and where a track
-    window is given, whose nearest track inside the pin edge lies within it."""
+def fed_rows(place, width, pin_side, feed):
+    """True when the rows beyond the halo on the side without pins start within the feed distance
+    of a strap pair: the VSS strap (the pair's west one) east of the row starts beyond an east
+    halo, the VDD strap west of the row ends before a west halo."""
+    if pin_side == "west":
+        start = place + width + feed["halo"]
+        return any(start - 1e-6 <= centre <= start + feed["distance"] + 1e-6 for centre in feed["vss"])
+    end = place - feed["halo"]
+    if end <= feed["core_west"] + 1e-6:
+        return True
+    return any(end - feed["distance"] - 1e-6 <= centre <= end + 1e-6 for centre in feed["vdd"])
+
+
+def clear_position(x, width, pin_side, bands, clearance, site_w, origin, track=None, feed=None):
+    """The first site position at or east of x whose pin edge no strap crosses, where a track
+    window is given, whose nearest track inside the pin edge lies within it, and where a feed is
+    given, whose rows beyond the halo start at a strap pair."""
     for step in range(200):
         place = snap_up(x, site_w, origin) + step * site_w
         edge = place if pin_side == "west" else place + width
         if bands and not pin_edge_clear(edge, pin_side, bands, clearance):
             continue
         if track and not track["inset"][0] - 1e-6 <= track_inset(edge, pin_side, track) <= track["inset"][1] + 1e-6:
+            continue
+        if feed and not fed_rows(place, width, pin_side, feed):
             continue
         return place
     sys.exit(f"floorplan: no place near x = {x:.3f} keeps the pin edge clear of the straps and on its tracks")
@@ -126,6 +142,11 @@ def place_macros(design, settings, core):
     bands = strap_bands(settings, core)
     clearance = settings.get("grid", {}).get("pin_clearance", 0.0)
     pin_keepout = sram.get("pin_keepout", 0.0)
+    feed = None
+    if settings.get("grid", {}).get("row_feed"):
+        vss = [left + settings["grid"]["strap_width"] / 2 for left, right in bands[0::2]]
+        feed = {"halo": halo, "distance": settings["grid"]["row_feed"], "core_west": core[0], "vss": vss,
+                "vdd": [centre + settings["grid"]["strap_width"] + settings["grid"]["strap_spacing"] for centre in vss]}
 
     places = []
     keepouts = []
@@ -145,12 +166,12 @@ def place_macros(design, settings, core):
                 band[0] = max(band[0], y + height + halo)
 
             # Set A is mirrored so that its pins face east into the channel, set B keeps them west.
-            x_a = clear_position(x, width, "east", bands, clearance, site_w, core[0])
+            x_a = clear_position(x, width, "east", bands, clearance, site_w, core[0], feed=feed)
             if x_a != x and x == core[0]:
                 sys.exit(f"floorplan: pair {pair} cannot stand flush with the core's edge with its pin edge clear")
             channel_start = snap_up(x_a + width, site_w, core[0])
             x_b = clear_position(channel_start + math.ceil(sram["channel"] / site_w - 1e-9) * site_w,
-                                 width, "west", bands, clearance, site_w, core[0])
+                                 width, "west", bands, clearance, site_w, core[0], feed=feed)
             places.append((set_a["name"], "MY", x_a, y))
             places.append((set_b["name"], "R0", x_b, y))
             keepouts += halo_boxes(x_a, y, width, height, halo, "east", pin_keepout)
@@ -162,7 +183,7 @@ def place_macros(design, settings, core):
     # (mirrored) where the settings turn them to the combiner and peak picker.
     pdp_side = sram.get("pdp_pin_side", "west")
     x_pdp = clear_position(core[0] + sram["pdp_x"] * (core[2] - core[0]), pdp["width"], pdp_side,
-                           bands, clearance, site_w, core[0], sram.get("pdp_track"))
+                           bands, clearance, site_w, core[0], sram.get("pdp_track"), feed)
     y_pdp = snap_down((core[1] + core[3] - pdp["height"]) / 2, sram["grid"])
     places.append((pdp["name"], "R0" if pdp_side == "west" else "MY", x_pdp, y_pdp))
     keepouts += halo_boxes(x_pdp, y_pdp, pdp["width"], pdp["height"], halo, pdp_side, pin_keepout)
