@@ -184,12 +184,17 @@ through its smaller die against release 2.1's layout.
    * - C2
      - Static drop on the compact die. Release 2.1's 1.2 GHz power on 14.7% less area raises the
        current in each strap by about 17%, which takes the worst drop of 1.44% (VSS) to about
-       1.7%, 0.3 points from the 2% limit, with the clock root buffer near the die's centre and
-       the register file's rail stubs as the known hot spots.
-     - medium
-     - Release 2.1's grid is kept and the rail stubs beside the register file stay free of
-       cells on its new pin side.
-     - Sign-off's IR check at both grades, taking the 1.2 GHz power run.
+       1.7%, 0.3 points from the 2% limit. Release 2.1's 5.4 um strap pitch does not fit the
+       smaller core: the first compact layout left 4.6 um of VSS rail beyond the last pair at
+       the east edge and 4.8 um of VDD rail beyond two bank halos, and dropped 2.30% (VDD) at
+       1.2 GHz.
+     - high
+     - The M9 pairs are laid for the core (5.389 um apart, the outer ones 1.0 and 0 um inside its
+       edges), each macro stands where the rows beyond its halo start within 1 um of a pair, and
+       the rail stubs beside the register file stay free of cells on its new pin side
+       (specification, Compact derivative).
+     - Sign-off's IR check at both grades, taking the 1.2 GHz power run; the record "Release 3.0
+       trials" gives the drop before and after.
    * - C3
      - SRAM clock leads. The macros move (pairs 1 and 3 east, the register file mirrored), so
        every macro clock gate's branch is tapped anew; a lead outside review R7's 25 to 45 ps

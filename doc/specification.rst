@@ -725,10 +725,12 @@ die (um)                             221.94 x 147.96, 32,838 um2     204.93 x 13
 core (um)                            218.70 x 145.80, 31,886 um2     201.69 x 134.46, 27,119 um2
 starting utilization                 52.9% (cells at RTL freeze)     62.1% (10,938.6 um2 of cells)
 placement density target             0.60                            0.75
-bank channel between pin edges       14.5 um                         17.0 um (pairs 0, 2), 19.0 um
+bank channel between pin edges       14.5 um                         20.9 um (pairs 0, 2), 18.2 um
                                                                      (pairs 1, 3)
-register file                        R0 at (143.802, 57.168), pins   MY at (133.164, 51.504), pins
+register file                        R0 at (143.802, 57.168), pins   MY at (132.894, 51.504), pins
                                      west                            east
+M9 strap pairs (VSS, then VDD)       5.4 um apart, first VSS 2.7 um  5.389 um apart, first VSS 1.0 um
+                                     inside the core                 inside the core
 west pins (y, M4, 0.384 um pitch)    58.056 to 89.928                52.368 to 84.240
 east pins (y, M4, 0.384 um pitch)    58.236 to 89.724                52.566 to 84.054
 north pins (x, M5, 2.016 um pitch)   108.954 to 112.986              100.449 to 104.481
@@ -744,29 +746,39 @@ The floorplan was designed again from the data flow and from release 2.1's conge
 in trial placements and global routes (record "Release 3.0 trials"):
 
 - The bank pairs stand as before on the north and south edges, set A flush with the core's west
-  edge. The channels grow from 14.5 to 17 um, because at 14.5 um the pair logic and the
-  canceller's multipliers left placement 62 ps short at 833 ps, and 17 um gave 14 ps.
+  edge. The channels are at least 17 um, against 14.5 um, because at 14.5 um the pair logic and
+  the canceller's multipliers left placement 62 ps short at 833 ps, and 17 um gave 14 ps. The
+  rules below widen them to 20.9 and 18.2 um.
 - No M9 strap crosses the 0.5 um strip inside an SRAM's pin edge. Release 2.1's grid put a stack
   of vias on the VSS pin of two bank SRAMs right at their pin edge, 39 nm from the ends of pin
   wires (the deck's M4.S.2 asks 40 nm), and its vias took the M6 tracks where the wires turn into
-  the pins. The floorplan moves a macro east by whole sites until its pin edge is clear, which
-  widens the channels of pairs 1 and 3 to 19 um.
+  the pins. The floorplan moves a macro east by whole sites until its pin edge is clear.
 - The register file is mirrored so that its pins face east. Its only users, the combiner and the
   peak picker, are placed east of it (median x 149 and 144 um against the file's 133 to 141 um),
   and with the pins west their wires crossed the file on M6 and overflowed at its pin edge, as in
-  release 2.1. The rail stubs on its pin side (4.32 um) are kept free of cells as before.
-- The halos stay 5 um on the sides without pins.
+  release 2.1. The rail stubs on its pin side (2.61 um) are kept free of cells as before. The
+  file also stands where the nearest M5 track lies 18 to 26 nm inside its pin edge (26 nm), as
+  on release 2.1's file (18 nm): with a track over the outer part of its 24 nm pins, the router
+  took them by vias whose M4 pads came too close to the ends of the file's supply pins.
+- The halos stay 5 um on the sides without pins, and the rows beyond a halo start within 1 um of
+  a strap pair (see below).
 
-The supply grid keeps release 2.1's straps: M9 pairs of 0.8 um at a 5.4 um pitch, M8 at 10.8 um
-and stacks of four cut columns from the SRAMs' M4 pins. The 1.2 GHz power of release 2.1 then
-flows through 14.7% less area, which raises the current in each strap by about 17%. Release 2.1's
-worst drop at 1.2 GHz was 1.44% (VSS), so the derivative is expected near 1.7%, inside the 2%
-limit. Stacks of two columns on the SRAMs, tried to free M5 to M7 over the macros, gave more
-overflow, not less, and were not kept.
+The supply grid keeps release 2.1's kinds of strap: M9 pairs of 0.8 um, M8 at 10.8 um and stacks
+of four cut columns from the SRAMs' M4 pins. The M1 rails take supply only at the M9 pairs, so a
+row that starts or ends far from a pair feeds its end cells from one side over a long rail. With
+release 2.1's 5.4 um pitch on this core, the first layout left 4.6 um of VSS rail beyond the last
+pair at the east edge and 4.8 um of VDD rail in the rows beyond the halos of ``u_set_b_1`` and
+``u_set_b_3``, and dropped 2.30% (VDD) and 2.04% (VSS) at 1.2 GHz, over the 2% limit. The pairs
+are therefore laid for this core: 38 pairs 5.389 um apart, (201.69 - 1.3 - 2 x 0.5) / 37, from
+1 um inside its west edge (so that pair 0's pin edge at the core's edge stays clear), which puts
+the outer straps 1.0 um and 0 um inside the core's edges. The floorplan also moves each macro by
+whole sites until the rows beyond its halo start within 1 um of a pair. Stacks of two columns on
+the SRAMs, tried to free M5 to M7 over the macros, gave more overflow, not less, and were not
+kept.
 
 The 120 spare-cell clusters follow release 2.1's plan (kinds, ``spare_cNNN_KIND`` names, clusters
-by the placed logic's density). On the trial placement every standard cell has a cluster within
-19 um (x plus y).
+by the placed logic's density). The farthest standard cell from a cluster is given in the record
+of the release.
 
 Hold repair mends only the ends under its margin at each stage (10 ps at the clock tree, 5 ps at
 global route, 13.5 ps in the hold ECO on extracted wires), and the hold ECO keeps 25 ps of setup.

@@ -14,7 +14,7 @@ placement density of 0.75 against a smallest feasible density of 0.68 (release 2
 ``build/compact_tN``; trials t5 and t6 also take ``TRIAL_SETTINGS=PDN_SCRIPT=runs/20_trials/
 pdn_tN.tcl``. The settings outside the floorplan changed while the trials ran, so only t7 and t8
 repeat as they ran; the table names what each had. Each trial's placed picture and congestion map
-are in ``runs/20_trials/tN.png``.
+are in ``runs/20_trials/tN.png``. t9's settings are those of the derivative as built.
 
 What was tried
 --------------
@@ -29,6 +29,8 @@ What was tried
   the register file's supply stacks (t5) or in every SRAM's (t6).
 - t7: t4 with SLVT scan flops barred and the register file mirrored, pins east.
 - t8: t7 with the register file R0, pins west, as the control of t7.
+- t9: t7 with the power grid laid for the core and the rows beyond each halo fed at a strap
+  pair (see Drop below), which moves every bank macro.
 
 Figures
 -------
@@ -51,6 +53,7 @@ t5       +13.8       69%        +9.7    +6.1    18 edges     6 gcells       311
 t6       +13.8       69%        +10.4   +3.6    24 edges     18 gcells      304
 t7       -8.0        69%        -36.9   +12.7   2 edges      0              529
 t8       +13.8       69%        +10.8   +10.6   21 edges     6 gcells       266
+t9       -17.4       69%        +19.8   +22.9   3 edges      0              362
 =======  ==========  =========  ======  ======  ===========  =============  =======
 
 Release 2.1's row is its base layout from the release build of commit ff85c43, measured the same
@@ -92,5 +95,28 @@ via whose M4 pad comes within 17 nm of a supply pin's end. Release 2.1's file, R
 18 nm inside. The floorplan now places the file where the inset is 18 to 26 nm
 (``pdp_track`` in ``flow/compact/floorplan.toml``), which puts it at x 133.272 um.
 
-Not run: no trial went past global route, and the trials' hold, drop and power were not
+Drop
+----
+
+The first layout of t7's floorplan (build/prach_compact, runs 51 and 52) signed off at 1.0 GHz
+with a drop of 1.92% on VDD, and failed at 1.2 GHz:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 886 s
+           fail drop/VDD: 2.3023 % (at most 2), 16.1 mV at u_lane/_29966_ (119.799, 98.01)
+           fail drop/VSS: 2.0449 % (at most 2), 14.3 mV at clkbuf_5_17__f_u_lane__09772_ (202.446, 31.86)
+
+Both points sit at the end of a row that takes its supply from one side only. The M1 rails meet
+the grid only at the M9 pairs, and release 2.1's 5.4 um pitch left 4.8 um of VDD rail in the rows
+that start beyond the halos of ``u_set_b_1`` and ``u_set_b_3`` (x 119.7 um, where the lane's
+busiest cells begin) and 4.6 um of VSS rail beyond the last pair at the core's east edge. Every
+other top point of either rail lay in one of those two columns. The fix lays the pairs for this
+core (38 pairs 5.389 um apart, from 1 um inside its west edge) and moves each macro by whole sites
+until the rows beyond its halo start within 1 um of a pair. Trial t9 has both, and was routed to
+the end (flow: setup +27.7 ps, hold +13.3 ps, 0 router violations, 797 hold buffers). Sign-off's
+power and IR checks alone on it at 1.2 GHz read 1.61% on VDD (at the core's east edge, x 203 um)
+and 0.99% on VSS.
+
+Not run: no trial but t9 went past global route, and the trials' hold, drop and power were not
 judged. The figures of t1 to t6 were taken with settings that have since changed, as listed.

@@ -440,6 +440,30 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 6 gcells after repair
      - not routed
      - 19,101 with macros (global route)
+   * - `20_release_3_0_trials <20_release_3_0_trials.rst>`_ (compact die, 27,998 um2), trial t9, routed
+     - fill, final DEF and GDS
+     - -17.4 placed; +22.9 at global route; +27.7 final
+     - 0
+     - +13.3
+     - 0 after repair
+     - 0 router violations; drop at 1.2 GHz 1.61% VDD, 0.99% VSS (power and IR checks alone)
+     - 19,241 with macros (flow report)
+   * - `20_release_3_0_trials <20_release_3_0_trials.rst>`_ (68,178 cells), run 51, first compact layout at 1000 ps, --record, SIGNOFF PASS
+     - fill, final DEF and GDS
+     - +200.0
+     - 0
+     - +11.6
+     - 0 after repair
+     - 0 judged deck markers (one draw), LVS clean; drop 1.92% VDD, 1.71% VSS
+     - 13,583 placed, 5,899 macros
+   * - `20_release_3_0_trials <20_release_3_0_trials.rst>`_ (68,178 cells), run 52, the same layout at 833 ps, SIGNOFF FAIL (ir)
+     - fill, final DEF and GDS
+     - +33.0
+     - 0
+     - +11.6
+     - 0 after repair
+     - 0 judged deck markers (one draw), LVS clean; drop 2.30% VDD, 2.04% VSS (over 2%)
+     - 13,583 placed, 5,899 macros
 
 Some sign-off runs built no layout. The power runs of release 1.1 are in "Macro power of release
 1.1", and runs 26 to 31, the default mutant draw and the draws with seeds 1 to 5, in "Mutant
