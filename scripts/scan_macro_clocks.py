@@ -9,7 +9,13 @@ import sys
 from scan_shift import read_models, read_netlist, trace_chains, write_file_list
 
 BENCH = "tests/scan/prach_scan_macro_tb.sv"
+# Every enable register holds a 1 over as many shift cycles as the chains allow, up to STRETCH.
+# Two enable registers in one chain, fewer places apart than the stretch and with opposite
+# inversions from scan_in, need opposite bits on the same cycle, so the stretch is shortened to fit.
+# Two such registers side by side can hold a 1 together only on every other shift edge, since
+# each passes its inverse to the next, so the registers then hold a 1 on every other edge.
 STRETCH = 32
+MIN_STRETCH = 8
 CAPTURES = 2
 CLOCK_PINS = {
     "fakeram_256x64": ("clk",),
@@ -118,13 +124,13 @@ def set_bit(words, wanted, chain, cycle, value, register):
     return None
 
 
-def shift_pattern(gates, places, load):
-    words = [0] * (load + STRETCH)
+def shift_pattern(gates, places, load, stretch, step):
+    words = [0] * (load + stretch)
     wanted = {}
     errors = []
     for gate in gates:
         chain, place, inversion = places[gate["register"]]
-        for cycle in range(load - place, load + STRETCH - place + 1):
+        for cycle in range(load - place, load + stretch - place + 1, step):
             error = set_bit(words, wanted, chain, cycle, 1 ^ inversion, gate["register"])
             if error:
                 errors.append(error)
@@ -177,11 +183,16 @@ def main():
 
     # PATTERNS
     load = max(length for length, parity in chains)
-    shift_words, errors = shift_pattern(gates, places, load)
+    for step, stretch in [(1, length) for length in range(STRETCH, MIN_STRETCH - 1, -1)] + [(2, STRETCH)]:
+        shift_words, errors = shift_pattern(gates, places, load, stretch, step)
+        if not errors:
+            break
     for error in errors:
         print(f"FAIL {error}")
     if errors:
+        print(f"scan macro clocks: no stretch of {MIN_STRETCH} shift cycles or more holds every enable register at 1")
         return 1
+    print(f"every enable register holds a 1 on {'every' if step == 1 else 'every other'} shift edge of the last {stretch + 1}")
     capture_words = []
     for capture in range(CAPTURES):
         capture_words += capture_pattern(gates, places, load, capture)
@@ -208,7 +219,7 @@ def main():
         print(f"FAIL no model for {', '.join(missing)}")
         return 1
     command = shlex.split(args.simulator) + ["-f", file_list, f"+shift={shift_file}", f"+capture={capture_file}",
-                                             f"+load={load}", f"+stretch={STRETCH}", f"+captures={CAPTURES}"]
+                                             f"+load={load}", f"+stretch={stretch}", f"+captures={CAPTURES}"]
     log = os.path.join(args.work, "macro_clocks.log")
     with open(log, "w") as handle:
         status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode
@@ -255,7 +266,7 @@ def main():
     print()
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"scan macro clocks: {len(gates)} pins, {load} + {STRETCH} shift cycles and {CAPTURES} captures, "
+    print(f"scan macro clocks: {len(gates)} pins, {load} + {stretch} shift cycles and {CAPTURES} captures, "
           f"{'FAIL' if failures else 'pass'} (log {log})")
     return 1 if failures else 0
 
