@@ -379,6 +379,44 @@ flow uses at every corner, and no layout. These figures rest on them and are est
   estimates too.
 - Layout. The SRAM cells in the GDS are empty, so the SoC's DRC and LVS see no SRAM layout.
 
+Compact derivative (release 3.0)
+--------------------------------
+
+Release 3.0 is the same block for a second SoC on a smaller outline: the function, ports, pin
+edges and pin order, clocking, constraints and hand-off views of release 2.1, laid out anew
+(specification, Compact derivative). It is built with ``VARIANT=compact`` into
+``build/prach_compact/`` and its views with ``make views-compact``. The figures below are from the
+sign-off runs of that layout (runs 53 and 54, record "Release 3.0"), beside release 2.1's from
+run 47.
+
+==========================================  ===========================  ===========================
+figure                                      release 2.1                  release 3.0
+==========================================  ===========================  ===========================
+die (um)                                    221.94 x 147.96              204.93 x 136.62
+die area                                    32,838 um2                   27,998 um2
+core inset (x, y)                           1.62, 1.08 um                1.62, 1.08 um
+west pins (y, M4, 0.384 um pitch)           58.056 to 89.928 um          52.368 to 84.240 um
+east pins (y, M4, 0.384 um pitch)           58.236 to 89.724 um          52.566 to 84.054 um
+north pins (x, M5): ``scan_en``, ``clk``,   108.954, 110.970, 112.986    100.449, 102.465, 104.481
+``rst_n``
+M9 supply pairs, centres from the origin    VSS 4.32 + 5.4 k,            VSS 2.62 + 5.389 k,
+                                            VDD 5.62 + 5.4 k um          VDD 3.92 + 5.389 k um
+suggested halo                              5 um                         5 um
+power at full load, 1.2 GHz (sign-off)      80.63 mW                     80.41 mW
+power at full load, 1.0 GHz (sign-off)      73.12 mW                     72.94 mW
+block's static drop, 1.2 GHz (VDD, VSS)     1.22%, 1.44%                 1.61%, 0.99%
+block's static drop, 1.0 GHz (VDD, VSS)     1.02%, 1.20%                 1.34%, 0.83%
+clock insertion at SS, skew with SRAM leads 264.1 ps, 53.7 ps            258.8 ps, 51.6 ps
+==========================================  ===========================  ===========================
+
+The pins keep their order and edges, so the west and east pins lie 5.7 um lower and the north
+pins 8.5 um further west, each measured from the block's origin. The M9 straps have another
+pitch, so a SoC that runs its own M9 straps over the block, as described under Supply, lays them
+at the derivative's centres; straps on the Pad layer with V9 vias serve either block. The drop
+leaves the SoC the rest of the 2% as before, which for the derivative is the smaller share at
+1.2 GHz. Everything else in these notes holds for both releases, with the derivative's own
+views in place of release 2.1's.
+
 What was not checked
 --------------------
 
