@@ -406,7 +406,7 @@ power at full load, 1.2 GHz (sign-off)      80.63 mW                     80.41 m
 power at full load, 1.0 GHz (sign-off)      73.12 mW                     72.94 mW
 block's static drop, 1.2 GHz (VDD, VSS)     1.22%, 1.44%                 1.61%, 0.99%
 block's static drop, 1.0 GHz (VDD, VSS)     1.02%, 1.20%                 1.34%, 0.83%
-clock insertion at SS, skew with SRAM leads 264.1 ps, 53.7 ps            258.8 ps, 51.6 ps
+insertion and skew (SRAM leads in) at SS     264.1 ps, 53.7 ps            258.8 ps, 51.6 ps
 ==========================================  ===========================  ===========================
 
 The pins keep their order and edges, so the west and east pins lie 5.7 um lower and the north
