@@ -22,6 +22,16 @@ doc-picture-compare-1-2: doc/$(DESIGN)_layout.png
 	git show $(RELEASE_1_2_PICTURE):doc/$(DESIGN)_layout.png > $(BUILD)/$(DESIGN)_layout_1_2.png
 	convert $(BUILD)/$(DESIGN)_layout_1_2.png $< +append -colors 64 PNG8:runs/16_layout_1_2_and_2_0.png
 
+# Release 3.0's layout beside release 2.1's, both at the scale of the README picture, so that the
+# smaller die shows at its true size.
+COMPACT_PICTURE = build/$(DESIGN)_compact/$(DESIGN)_routed.png
+
+.PHONY: doc-picture-compare-3-0
+doc-picture-compare-3-0: doc/$(DESIGN)_layout.png $(COMPACT_PICTURE)
+	convert $(COMPACT_PICTURE) -resize $$(( 800 * 20493 / 22194 ))x $(BUILD)/$(DESIGN)_layout_3_0.png
+	convert doc/$(DESIGN)_layout.png $(BUILD)/$(DESIGN)_layout_3_0.png -gravity south -background black +append \
+	  -colors 64 PNG8:runs/21_layout_2_1_and_3_0.png
+
 # INTEGRATION TABLES
 # The tables of the integration notes come from the abstract, the final DEF and netlist, the
 # routed clock-tree check and the three power runs. LAYOUT and SIGNOFF_OUT point them at another

@@ -15,6 +15,15 @@ trial t9's, routed with 8 threads to the same final DEF as t9 with 6) was signed
 ``record`` was not applicable because these runs wrote the figures that it compares from then on
 (``runs/signoff.csv``).
 
+.. image:: 21_layout_2_1_and_3_0.png
+   :width: 700
+   :alt: Release 2.1 and release 3.0 at one scale
+
+Release 2.1's routed layout (run 47, the README's picture) on the left and release 3.0's (the
+layout of runs 53 and 54) on the right, at one scale (``make doc-picture-compare-3-0``). The bank
+pairs spread wider, with channels of 20.9 and 18.2 um, the register file faces its pins east,
+and the lane fills the east half more densely.
+
 Figures
 -------
 
