@@ -45,9 +45,11 @@ signoff-run: $(SIGNOFF_INPUTS)
 # run are tallied. Every draw must pass. On release 2.0's layout the first 33 seeds, with the
 # whole run's own draw, covered 312 of the 345 windows. On release 2.1's the draws also must
 # reach every window that holds a difference from the base.
-DRC_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12 16 20 21 23 25 28 31 37 49 51 53 58 62 64 79 81 85 87 98 101 102 \
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 16 20 21 23 25 28 31 37 49 51 53 58 62 64 79 81 85 87 98 101 102 \
   103 104 105 106 107 108 109 110 111 112 113 114 115 116 117 118 119 120 121 122 123 124 125 126 127 128
 DRC_THREADS = 4
+# The deck's windows, columns by rows, on release 2.1's die (the derivative sets its own)
+DRC_GRID ?= 23 15
 DRC_DRAWS = $(SIGNOFF_OUT)/drc_draws
 
 .PHONY: drc-draws
@@ -57,7 +59,7 @@ $(addprefix $(DRC_DRAWS)/seed_,$(DRC_SEEDS)): $(DRC_DRAWS)/seed_%: $(LAYOUT)/6_f
 	  status=$$?; tail -n 3 $@.txt; test $$status -eq 0 && tail -n 1 $@.txt | grep -q "^SIGNOFF PARTIAL"
 
 drc-draws: $(addprefix $(DRC_DRAWS)/seed_,$(DRC_SEEDS)) | $(if $(filter eco1,$(SIGNED)),$(LAYOUT)/reports/masks.txt)
-	@$(PYTHON) scripts/drc_coverage.py $(SIGNOFF_OUT)/$(DESIGN)$(CONFIG_TAG) $^ --def $(FINAL_DEF) \
+	@$(PYTHON) scripts/drc_coverage.py $(SIGNOFF_OUT)/$(DESIGN)$(CONFIG_TAG) $^ --def $(FINAL_DEF) --grid $(DRC_GRID) \
 	  $(if $(filter eco1,$(SIGNED)),--required $(LAYOUT)/reports/eco_windows.txt --unreached $(DRC_UNREACHED)) \
 	  > $(SIGNOFF_OUT)/drc_coverage.txt; status=$$?; cat $(SIGNOFF_OUT)/drc_coverage.txt; exit $$status
 
