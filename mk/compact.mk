@@ -9,6 +9,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory VARIANT=compact
 ifeq ($(VARIANT),compact)
 # The deck samples 294 windows of the smaller die, 21 by 14.
 DRC_GRID = 21 14
+DRC_SEEDS = $(shell seq 1 40)
 
 BASE_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 COMPACT_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
