@@ -166,6 +166,8 @@ comparison finds the same cells and shapes.
 
    run 55:  SIGNOFF PASS prach_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
             PASS  record       16 of 16 items passed
+   run 56:  SIGNOFF PASS prach_1g2_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+            PASS  record       16 of 16 items passed
    idle over full load: 2.5% (limit 15%)
    half over full load: 52.2% (limit 60%)
 
@@ -196,11 +198,12 @@ miss.
 Not run or open
 ---------------
 
-- The release run's 1.2 GHz steps, the project's own checks in it, ``signoff run --release`` in both
-  configurations and ``make views-compact`` did not run before the session ended. The
+- The release run's 1.2 GHz power runs and the steps after them, the project's own checks in
+  it, ``signoff run --release`` in both configurations and ``make views-compact`` did not run
+  before the session ended. The
   checkout's location left sign-off's lock check not applicable, so the ``--release`` runs need a
   checkout where it applies.
-- DRC: the sign-off runs' own draw and nine seeded draws on the same GDS cells and shapes (seeds 1
-  to 7, 17 and 20, each clean) cover 199 of the die's 294 windows (67.7%), short of 90%.
+- DRC: the sign-off runs' own draw and twelve seeded draws on the same GDS cells and shapes (seeds
+  1 to 8 and 17 to 20, each clean) cover 207 of the die's 294 windows (70.4%), short of 90%.
 - TT hold and the power of the hold experiments on release 2.1's base were not judged; they
   were the flow's figures alone.

@@ -488,6 +488,14 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 0 after repair
      - 0 judged deck markers (59 of 294 windows), LVS clean; drop 1.34% VDD, 0.83% VSS
      - 13,233 placed, 5,899 macros
+   * - `21_release_3_0 <21_release_3_0.rst>`_ (68,178 cells), run 56, make signoff-compact from an empty build folder, at 833 ps, SIGNOFF PASS
+     - fill, final DEF and GDS (the same DEF as run 54)
+     - +27.3
+     - 0
+     - +10.2
+     - 0 after repair
+     - 0 judged deck markers (59 of 294 windows; 207 over 13 draws), LVS clean; drop 1.61% VDD, 0.99% VSS
+     - 13,233 placed, 5,899 macros
 
 Some sign-off runs built no layout. The power runs of release 1.1 are in "Macro power of release
 1.1", and runs 26 to 31, the default mutant draw and the draws with seeds 1 to 5, in "Mutant
