@@ -293,10 +293,12 @@ The reset is given in the interface specification (Reset), and in brief:
 - On the edge that samples it low, ``s_axis_tready`` and ``m_axis_tvalid`` go to 0. A transfer on
   that same edge completes and is then lost with the rest of the state.
 - If ``rst_n`` is first sampled low on edge X and high again on edge E, the logic is reset on
-  edges X + 2 to E + 1, including the registers behind clock gates. ``s_axis_tready`` can be 1
-  from edge E + 2, so the first beat can transfer on edge E + 3.
+  edges X + 2 to E + 1, including the registers behind clock gates. ``s_axis_tready`` is 1 from
+  edge E + 2 on, so a beat offered then transfers on edge E + 3.
 - A reset discards both occasions, the report FIFO, the configuration (back to its defaults),
-  the error flags and the occasion number, and sends no report for a discarded occasion.
+  the error flags and the occasion number. Detection beats of a discarded occasion that have
+  already left stay delivered, and its closing beat is never sent, so the report sink drops what
+  it has received since the last closing beat when the block is reset.
 
 The block has no reset synchronizer. ``rst_n`` goes straight to registers with a 400 ps input
 budget, so the SoC must synchronize its reset to ``clk`` before the block. One synchronized reset

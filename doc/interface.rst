@@ -8,10 +8,10 @@ ports, and is enough to verify the block from outside.
 Ports
 -----
 
-=================  ====  =====  ====  ==========================================================
+=================  ====  =====  ====  ==============================================================
 port               dir   width  edge  function
-=================  ====  =====  ====  ==========================================================
-``clk``            in    1      N     core clock, 1.0 GHz; scan shift at 100 MHz
+=================  ====  =====  ====  ==============================================================
+``clk``            in    1      N     core clock, 1.2 GHz or 1.0 GHz by grade; scan shift at 100 MHz
 ``rst_n``          in    1      N     synchronous reset, active low
 ``s_axis_tdata``   in    64     W     sample or configuration beat
 ``s_axis_tvalid``  in    1      W     beat offered
@@ -25,7 +25,7 @@ port               dir   width  edge  function
 ``scan_en``        in    1      N     scan shift enable; 0 in functional operation
 ``scan_in``        in    16     W     scan chain inputs
 ``scan_out``       out   16     E     scan chain outputs
-=================  ====  =====  ====  ==========================================================
+=================  ====  =====  ====  ==============================================================
 
 A beat transfers on a rising edge of ``clk`` at which both valid and ready are 1. Both streams
 follow AXI4-Stream, with the reset exception below.
@@ -41,14 +41,15 @@ Reset
 - If ``rst_n`` is first sampled low on edge X and first sampled high again on edge E, the logic
   is reset on edges X + 2 to E + 1. Every register that matters is cleared then, including those
   behind clock gates, which are held open during reset.
-- If ``rst_n`` is first sampled high on edge E, ``s_axis_tready`` can be 1 from edge E + 2 on, so
-  the first beat can transfer on edge E + 3. ``m_axis_tvalid`` stays 0 until an occasion
+- If ``rst_n`` is first sampled high on edge E, ``s_axis_tready`` is 1 from edge E + 2 on, so a
+  beat offered then transfers on edge E + 3. ``m_axis_tvalid`` stays 0 until an occasion
   reports.
 
 A reset discards the occasion in process and the one being captured, the report beats still in
 the FIFO, the configuration (which returns to its defaults), the error flags and the occasion
-number. No report is sent for a
-discarded occasion.
+number. Detection beats of a discarded occasion that have already left stay delivered, and its
+closing beat is never sent, so the report sink drops what it has received since the last closing
+beat when the block is reset.
 
 Sample packets
 --------------
@@ -67,8 +68,10 @@ bits     field
 =======  ==========================================
 
 ``s_axis_tready`` is 1 for every beat except two. The 556th beat of a sample packet waits until
-the processor is idle, whether or not it carries ``tlast``. ``s_axis_tready`` is also 0 for one
-cycle after the last beat of any packet. A packet that ends early (``tlast`` before
+the processor is idle, whether or not it carries ``tlast``. The processor is idle once the closing
+beat of the occasion in process has entered the report FIFO, whatever the FIFO still holds, and a
+waiting 556th beat transfers on the second edge after that entry. ``s_axis_tready`` is also 0 for
+one cycle after the last beat of any packet. A packet that ends early (``tlast`` before
 beat 556), or whose 556th beat has no ``tlast``, is dropped: the block discards beats up to and
 including the next ``tlast``, raises the sample error flag, and starts no occasion.
 
@@ -146,20 +149,19 @@ Where requests meet
 
 - A configuration packet's last beat and a sample packet's last beat cannot transfer on the same
   edge, since they belong to different packets on one stream.
-- A report FIFO push and pop on the same edge both take effect, so a full FIFO that is popped
-  accepts the push on that edge.
+- A report FIFO push and pop on the same edge both take effect. A push that waits for a full
+  FIFO enters on the edge after the pop.
 - The bank SRAMs and the PDP each have one owner per cycle, as the specification's Memories
   section sets out. Nothing outside the block can reach them.
 - Each SRAM clock pin pulses only on the cycles on which that SRAM is accessed: never at idle,
-  at most once in reset, and in scan shift only where its enable register holds a 1
-  (specification, Macro clocks).
+  at most once in reset, and never in scan shift (specification, Macro clocks).
 
 Scan
 ----
 
 In scan shift ``scan_en`` is 1 and ``rst_n`` is held high. The 16 chains shift from ``scan_in[i]``
 to ``scan_out[i]`` on each rising edge of ``clk``. ``scan_en`` also opens every clock gate of the
-registers. An SRAM clock pin pulses in shift only on the edges where its enable register holds a 1
-(specification, Macro clocks), so shift can write into the SRAMs. The chains are stitched in the
-layout, so their lengths and order are given by the layout's scan report, not here. In functional
-operation ``scan_en`` must be 0, and ``scan_out`` carries no function.
+registers. No SRAM clock pin pulses in shift (specification, Macro clocks), so shift leaves the
+SRAMs as they are. The chains are stitched in the layout, so their lengths and order are given by
+the layout's scan report, not here. In functional operation ``scan_en`` must be 0, and
+``scan_out`` carries no function.

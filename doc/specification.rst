@@ -151,8 +151,8 @@ transform. The model checks this bound on every value.
 Power
 ~~~~~
 
-The power of bin n is ``P(n) = a[n].re**2 + a[n].im**2``, unsigned 32 bits. It cannot overflow,
-since the magnitude bound gives ``P < 2 * 46400**2 < 2**32``.
+The power of bin n is ``P(n) = a[n].re**2 + a[n].im**2``, unsigned 32 bits. Since the magnitude
+stays below 46400, ``P < 46400**2 < 2**32``, so it cannot overflow.
 
 Power-delay profile and mean
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -268,7 +268,7 @@ For listed user j, with root u_j and peak bin d_j, the reference is, for k = 0 t
 
     ref_j(k) = X_u(k) * W((k * d_j) mod 256)
 
-a complex product rounded as above, with 17-bit components (the product can round to 32768).
+a complex product rounded as above, with 17-bit components.
 The peak's own bin delay is used, because rounding it to the 139-sample grid would leave up to
 half a sample of error and much of the user in the residual.
 
