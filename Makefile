@@ -238,7 +238,7 @@ check-floorplan-fails:
 	    && echo "the bad floorplan failed, as it must"
 
 # Constraints and taps of the placed design against the sign-off limits.
-early: $(BUILD)/3_3_dplace.odb
+early: $(BUILD)/3_3_dplace.odb $(RTL_COPY)/design.json
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_3_dplace.def --out build/signoff/$(DESIGN).early
 
 # Synthesis through placement and scan stitching: a constraint that names nothing, an

@@ -2,7 +2,7 @@ CI_LOGS = build/ci
 UNIT_BENCHES = $(patsubst tests/unit/run_%.sh,%,$(sort $(wildcard tests/unit/run_*.sh)))
 
 .PHONY: ci ci-model ci-function ci-early equivalence $(addprefix ci-unit-,$(UNIT_BENCHES)) \
-  check-memory-clocks-fails ci-mutant-proofs check-mutant-proofs-fails
+  check-memory-clocks-fails check-shift-checks-fails ci-mutant-proofs check-mutant-proofs-fails
 
 # PLACED NETLIST
 $(eval $(call stamp,3_5_netlist,$(BUILD)/3_3_dplace.odb flow/3_5_netlist.tcl $(LAYOUT_COMMON)))
@@ -19,17 +19,18 @@ equivalence: $(BUILD)/3_5_placed.v $(BUILD)/1_synth.v
 ci-model:
 	$(PYTHON) -m pytest -q tests/model
 
-$(addprefix ci-unit-,$(UNIT_BENCHES)): ci-unit-%:
-	sh tests/unit/run_$*.sh
+# The unit benches read the base's copy of the RTL, with the shift checks.
+$(addprefix ci-unit-,$(UNIT_BENCHES)): ci-unit-%: $(RTL_COPY)/design.json
+	RTL_DIR=$(RTL_COPY)/rtl sh tests/unit/run_$*.sh
 
 # The memory benches must fail on a copy of a wrapper whose macro clock gate is held open, one
 # gate at a time. The next copy holds the profile's registered write enable at 1, a mutant that
 # only the write clock's edges show, since the macro then writes its last word again. The last
 # sets a bank's registered chip enable in reset, which clocks the macro during reset.
 MEMORY_CASES = build/unit/memories_open
-RUN_MEMORY_BENCHES = sh tests/unit/run_memories.sh
+RUN_MEMORY_BENCHES = RTL_DIR=$(RTL_COPY)/rtl sh tests/unit/run_memories.sh
 
-check-memory-clocks-fails:
+check-memory-clocks-fails: $(RTL_COPY)/design.json
 	@mkdir -p $(MEMORY_CASES)/bank $(MEMORY_CASES)/read $(MEMORY_CASES)/write $(MEMORY_CASES)/write_enable
 	sed "s/\.enable *(chip_enable)/.enable(1'b1)/" rtl/prach_sram_256x64.sv \
 	  > $(MEMORY_CASES)/bank/prach_sram_256x64.sv
@@ -55,6 +56,16 @@ check-memory-clocks-fails:
 
 check-scripts-fail: check-memory-clocks-fails
 
+# The combiner bench's scan-shift runs must fail on the frozen RTL, whose assertions are checked
+# in shift and on the state that shift leaves: the combiner's bin order check fires.
+SHIFT_CASES = build/unit/shift_frozen
+
+check-shift-checks-fails:
+	$(call expect_failure,shift_checks,RTL_DIR=rtl BUILD_DIR=$(SHIFT_CASES) sh tests/unit/run_peak.sh,\
+	  prach_combiner.sv:272: Assertion failed)
+
+check-scripts-fail: check-shift-checks-fails
+
 # MUTANT PROOFS
 # Six survivors of the mutant draws are proved equal to the RTL. The bad case puts a change
 # that matters in each of their places, and each proof must then end with a counterexample.
@@ -79,14 +90,14 @@ check-scripts-fail: check-mutant-proofs-fails
 # a run with --only can give, and anything else fails. The RTL judged is the signed layout's,
 # which for release 2.1 is the base's with the fix's patches.
 CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
-ci-function: $(if $(CONFIG_TAG),eco-rtl)
+ci-function: $(LAYOUT)/design.json
 	@mkdir -p $(CI_LOGS)
 	signoff run signoff/$(DESIGN)$(CONFIG_TAG).toml -D build=$(LAYOUT) --only $(CI_FUNCTION_CHECKS) --out $(CI_LOGS)/function -j $(THREADS) \
 	  > $(CI_LOGS)/function.txt 2>&1; status=$$?; cat $(CI_LOGS)/function.txt; \
 	  test $$status -eq 0 && tail -n 1 $(CI_LOGS)/function.txt | grep -q "^SIGNOFF PARTIAL"
 
 # The placed design's constraints and taps are judged at both grades.
-ci-early:
+ci-early: $(RTL_COPY)/design.json
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_3_dplace.def --out $(CI_LOGS)/early -j $(THREADS)
 	signoff run signoff/$(DESIGN)_1g2.toml --early $(BUILD)/3_3_dplace.def --out $(CI_LOGS)/early_1g2 -j $(THREADS)
 

@@ -8,17 +8,44 @@ ECO_BUILD := $(BUILD)_$(ECO)
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_RTL_FILES := $(addprefix $(ECO_BUILD)/,$(RTL_FILES))
 
+# SHIFT CHECKS
+# The RTL's assertions state what holds in the states that functional operation reaches from
+# reset, and scan shift steps every unit with its register clock gates open. The patch in
+# eco/shift_checks holds every assertion off from an edge in shift until the next reset. It adds
+# code for simulation alone, outside SYNTHESIS, so that synthesis gives the same netlist with it
+# or without it. make applies it to every copy of the frozen RTL: the base's, which the base's
+# sign-off and the unit benches read, and the fix's and the derivative's after ECO 1's patches.
+FROZEN_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_PATCHES = $(sort $(wildcard eco/shift_checks/*.patch))
+
+# rtl_copy FOLDER, PATCHES: the frozen RTL copied into FOLDER/rtl with the patches applied in
+# order, and its design file with the copy's file list
+define rtl_copy
+rm -rf $(1)/rtl
+mkdir -p $(1)/rtl
+cp $(FROZEN_RTL_FILES) $(1)/rtl/
+cd $(1) && for patch in $(abspath $(2)); do patch -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
+  design["files"] = ["$(1)/" + path for path in design["files"]]; json.dump(design, sys.stdout, indent=2)' > $(1)/design.json
+endef
+
+# The base's copy: the frozen RTL with the shift checks
+RTL_COPY = build/$(DESIGN)
+ifeq ($(VARIANT),)
+$(eval $(call stamp,rtl,design.json $(FROZEN_RTL_FILES) $(CHECK_PATCHES),))
+$(RTL_COPY)/design.json: $(BUILD)/stamps/rtl
+	$(call rtl_copy,$(RTL_COPY),$(CHECK_PATCHES))
+
+.PHONY: rtl-copy
+rtl-copy: $(RTL_COPY)/design.json
+endif
+
 .PHONY: eco eco-rtl eco-masks check-eco-endpoints check-eco-masks-fails
 
 # PATCHED RTL
-$(eval $(call stamp,$(ECO)_rtl,design.json $(RTL_FILES) $(ECO_PATCHES),))
+$(eval $(call stamp,$(ECO)_rtl,design.json $(FROZEN_RTL_FILES) $(ECO_PATCHES) $(CHECK_PATCHES),))
 $(ECO_BUILD)/design.json: $(BUILD)/stamps/$(ECO)_rtl
-	rm -rf $(ECO_BUILD)/rtl
-	mkdir -p $(ECO_BUILD)/rtl
-	cp $(RTL_FILES) $(ECO_BUILD)/rtl/
-	cd $(ECO_BUILD) && for patch in $(abspath $(ECO_PATCHES)); do patch -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
-	  design["files"] = ["$(ECO_BUILD)/" + path for path in design["files"]]; json.dump(design, sys.stdout, indent=2)' > $@
+	$(call rtl_copy,$(ECO_BUILD),$(ECO_PATCHES) $(CHECK_PATCHES))
 
 $(ECO_RTL_FILES): $(ECO_BUILD)/design.json
 	@test -f $@

@@ -8,7 +8,8 @@ SCRIPT_CASES = $(SIGNOFF_OUT)/cases
 FINAL_DEF = $(LAYOUT)/6_final.def
 FINAL_NETLIST = $(LAYOUT)/6_final.v
 SYNTH_NETLIST = $(LAYOUT)/1_synth.v
-SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_NETLIST) $(LAYOUT)/6_final.gds
+# The configuration reads the RTL from the layout's own patched copy (design.json).
+SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_NETLIST) $(LAYOUT)/6_final.gds $(LAYOUT)/design.json
 
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS = sim/fakeram_256x64.v sim/fakeregfile_128x64.v
@@ -53,7 +54,7 @@ DRC_GRID ?= 23 15
 DRC_DRAWS = $(SIGNOFF_OUT)/drc_draws
 
 .PHONY: drc-draws
-$(addprefix $(DRC_DRAWS)/seed_,$(DRC_SEEDS)): $(DRC_DRAWS)/seed_%: $(LAYOUT)/6_final.gds $(FINAL_DEF)
+$(addprefix $(DRC_DRAWS)/seed_,$(DRC_SEEDS)): $(DRC_DRAWS)/seed_%: $(LAYOUT)/6_final.gds $(FINAL_DEF) $(LAYOUT)/design.json
 	@mkdir -p $(DRC_DRAWS)
 	signoff run signoff/$(DESIGN)$(CONFIG_TAG).toml -D build=$(LAYOUT) --only drc --seed $* -j $(DRC_THREADS) --out $@ > $@.txt 2>&1; \
 	  status=$$?; tail -n 3 $@.txt; test $$status -eq 0 && tail -n 1 $@.txt | grep -q "^SIGNOFF PARTIAL"

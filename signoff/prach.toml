@@ -1,5 +1,7 @@
 include = "signoff/prach.limits.toml"
-design = "design.json"
+# The base's RTL is the frozen RTL with the shift checks applied to a copy, which make writes
+# into the base's folder with its own file list.
+design = "$build/design.json"
 
 # The power check takes one bench run's activity: the full load by default, and the half-load
 # and idle runs with -D workload=test=halfload or test=idle.

@@ -1,5 +1,7 @@
 include = "signoff/prach_1g2.limits.toml"
-design = "design.json"
+# The base's RTL is the frozen RTL with the shift checks applied to a copy, which make writes
+# into the base's folder with its own file list.
+design = "$build/design.json"
 
 # The 1.2 GHz grade judges the same netlist, layout and GDS as the 1.0 GHz grade, from the same
 # constraints with the shorter period.

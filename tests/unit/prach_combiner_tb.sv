@@ -90,6 +90,8 @@ module prach_combiner_tb;
 
   // LANE MODEL
   // Outputs follow each other in bin order, with random gaps, and never while lane_hold is 1.
+  // In scan shift the lane's clock gate is open, so its bin count steps on every edge, with an
+  // output or without.
   logic [31:0] stream [$];
   int          stall_percent;
   int          held_cycles;
@@ -100,7 +102,7 @@ module prach_combiner_tb;
       lane_valid <= 1'b0;
       lane_bin <= '0;
     end else begin
-      lane_bin <= lane_bin + 8'(lane_valid);
+      lane_bin <= lane_bin + 8'(lane_valid | scan_en);
       if (!lane_hold && stream.size() > 0 && $urandom_range(99) >= 32'(stall_percent)) begin
         lane_valid <= 1'b1;
         lane_power <= stream.pop_front();
@@ -113,6 +115,20 @@ module prach_combiner_tb;
     end
   end
 
+  // SCAN SHIFT
+  // The checks are off from the first shift edge until the next reset, because the state is
+  // arbitrary then.
+  int   shift_at;
+  logic shift_pending;
+  logic shifted = 1'b0;
+  logic checking;
+
+  always @(posedge clk) begin
+    shifted <= scan_en | (shifted & ~rst);
+  end
+
+  assign checking = !rst && !shifted;
+
   // CHECKS
   int          errors;
   int          beats;
@@ -122,7 +138,7 @@ module prach_combiner_tb;
   logic [63:0] expected [$];
 
   always @(posedge clk) begin
-    if (!rst && root_ready) begin
+    if (checking && root_ready) begin
       logic [25:0] want;
       want = expected_means.pop_front();
       if ({root_slot, root_mean} !== want) begin
@@ -132,14 +148,15 @@ module prach_combiner_tb;
       end
       means++;
     end
-    if (!rst && report_valid && report_ready) begin
+    if (checking && report_valid && report_ready) begin
       received.push_back(report_data);
       beats++;
     end
   end
 
   always @(negedge clk) begin
-    if (!rst && $isunknown({lane_hold, root_ready, idle, busy, report_valid, pick_active})) begin
+    if (checking
+        && $isunknown({lane_hold, root_ready, idle, busy, report_valid, pick_active})) begin
       $error("control output unknown out of reset");
       errors++;
     end
@@ -147,7 +164,8 @@ module prach_combiner_tb;
 
   // The register file's enables are low whenever the combiner's clock is stopped.
   always @(negedge clk) begin
-    if (!rst && !u_combiner.u_gate.enable && (u_combiner.u_pdp.ren || u_combiner.u_pdp.wen)) begin
+    if (checking && !u_combiner.u_gate.enable
+        && (u_combiner.u_pdp.ren || u_combiner.u_pdp.wen)) begin
       $error("register file enabled behind a closed clock gate");
       errors++;
     end
@@ -214,10 +232,6 @@ module prach_combiner_tb;
   int file;
 
   initial begin
-    string command;
-    int values [8];
-    logic [31:0] power;
-
     if (!$value$plusargs("vectors=%s", path)) begin
       path = "build/unit/peak/combiner.txt";
     end
@@ -240,6 +254,42 @@ module prach_combiner_tb;
     rst = 1'b1;
     repeat (4) @(negedge clk);
     rst = 1'b0;
+
+    shift_pending = $value$plusargs("shift_at=%d", shift_at);
+    if (shift_pending) begin
+      fork
+        play();
+        while (output_cycles < shift_at) @(negedge clk);
+      join_any
+      disable fork;
+      shift_pending = 1'b0;
+
+      scan_en = 1'b1;
+      occasion_start = 1'b0;
+      search_start = 1'b0;
+      cancel_mark = 1'b0;
+      repeat (300) @(posedge clk);
+      @(negedge clk);
+      scan_en = 1'b0;
+      @(negedge clk);
+
+      rst = 1'b1;
+      stream.delete();
+      expected_means.delete();
+      received.delete();
+      expected.delete();
+      repeat (4) @(negedge clk);
+      rst = 1'b0;
+      $rewind(file);
+    end
+
+    play();
+  end
+
+  task automatic play();
+    string command;
+    int values [8];
+    logic [31:0] power;
 
     forever begin
       void'($fscanf(file, " %s", command));
@@ -296,6 +346,10 @@ module prach_combiner_tb;
           cancel_mark = 1'b0;
         end
         "E": begin
+          if (shift_pending) begin
+            $error("no scan shift after %0d lane outputs", shift_at);
+            errors++;
+          end
           $display("combiner: %0d root means, %0d report beats, %0d errors", means, beats,
                    errors);
           $display("FIGURE lane_hold_cycles %0d of %0d output cycles", held_cycles,
@@ -312,6 +366,6 @@ module prach_combiner_tb;
         default: $fatal(1, "unknown command %s", command);
       endcase
     end
-  end
+  endtask
 
 endmodule

@@ -5,12 +5,18 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/canceller}
 mkdir -p "$build"
 cd "$root"
+# The RTL is the frozen RTL with its patches, in the copy that make writes.
+src=${RTL_DIR:-build/prach/rtl}
+if [ ! -f "$src/prach_top.sv" ]; then
+  echo "no RTL in $src: make build/prach/design.json writes the patched copy" >&2
+  exit 1
+fi
 
 python3 -m model.gen_canceller_vectors
 
-refgen="rtl/prach_clock_gate.sv rtl/prach_rom_inverse.sv rtl/prach_rom_phasor.sv
-  rtl/prach_rom_twiddle.sv rtl/prach_root_index.sv rtl/prach_refgen.sv"
-canceller="rtl/prach_pkg.sv rtl/prach_cancel_multiplier.sv rtl/prach_canceller.sv"
+refgen="$src/prach_clock_gate.sv $src/prach_rom_inverse.sv $src/prach_rom_phasor.sv
+  $src/prach_rom_twiddle.sv $src/prach_root_index.sv $src/prach_refgen.sv"
+canceller="$src/prach_pkg.sv $src/prach_cancel_multiplier.sv $src/prach_canceller.sv"
 model=tests/unit/ICGx1_ASAP7_75t_R.sv
 
 verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module prach_refgen $refgen $model
