@@ -19,9 +19,14 @@ equivalence: $(BUILD)/3_5_placed.v $(BUILD)/1_synth.v
 ci-model:
 	$(PYTHON) -m pytest -q tests/model
 
-# The unit benches read the base's copy of the RTL, with the shift checks.
-$(addprefix ci-unit-,$(UNIT_BENCHES)): ci-unit-%: $(RTL_COPY)/design.json
+# The unit benches read the base's copy of the RTL, with the shift checks. The top-level shift
+# bench also runs on the fix's copy, after ECO 1's patches.
+$(addprefix ci-unit-,$(filter-out shift,$(UNIT_BENCHES))): ci-unit-%: $(RTL_COPY)/design.json
 	RTL_DIR=$(RTL_COPY)/rtl sh tests/unit/run_$*.sh
+
+ci-unit-shift: $(RTL_COPY)/design.json $(ECO_BUILD)/design.json
+	RTL_DIR=$(RTL_COPY)/rtl sh tests/unit/run_shift.sh
+	RTL_DIR=$(ECO_BUILD)/rtl BUILD_DIR=build/unit/shift_$(ECO) sh tests/unit/run_shift.sh
 
 # The memory benches must fail on a copy of a wrapper whose macro clock gate is held open, one
 # gate at a time. The next copy holds the profile's registered write enable at 1, a mutant that
@@ -56,12 +61,15 @@ check-memory-clocks-fails: $(RTL_COPY)/design.json
 
 check-scripts-fail: check-memory-clocks-fails
 
-# The combiner bench's scan-shift runs must fail on the frozen RTL, whose assertions are checked
-# in shift and on the state that shift leaves: the combiner's bin order check fires.
+# The combiner bench's and the top-level bench's scan-shift runs must fail on the frozen RTL,
+# whose assertions are checked in shift and on the state that shift leaves: the combiner's bin
+# order check fires.
 SHIFT_CASES = build/unit/shift_frozen
 
 check-shift-checks-fails:
-	$(call expect_failure,shift_checks,RTL_DIR=rtl BUILD_DIR=$(SHIFT_CASES) sh tests/unit/run_peak.sh,\
+	$(call expect_failure,shift_checks_unit,RTL_DIR=rtl BUILD_DIR=$(SHIFT_CASES)/unit sh tests/unit/run_peak.sh,\
+	  prach_combiner.sv:272: Assertion failed)
+	$(call expect_failure,shift_checks_top,RTL_DIR=rtl BUILD_DIR=$(SHIFT_CASES)/top sh tests/unit/run_shift.sh,\
 	  prach_combiner.sv:272: Assertion failed)
 
 check-scripts-fail: check-shift-checks-fails
