@@ -8,7 +8,9 @@ release 1.0, found by a sweep of the reference model after release and fixed in 
 Row D4 comes from release 1.1's power runs and is fixed in release 1.2. Row S1 comes from the
 1.2 GHz speed grade of release 2.0, and row E1 from release 2.0's scan shift, fixed in release
 2.1 by a metal-only ECO. Rows C1 to C5 come from the compact derivative of release 3.0, worked
-through its smaller die against release 2.1's layout.
+through its smaller die against release 2.1's layout. Row V1 is a defect of the RTL's assertions
+in scan shift, found by a probe of shift entered in mid-root and mended by a patch that make
+applies to every copy of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +227,21 @@ through its smaller die against release 2.1's layout.
        so no grid via stands beside the pins.
      - ``make check-strap-spacing`` (the whole-die query) on the derivative's GDS, and its bad case
        ``check-strap-spacing-fails``, which finds the 18 places on release 2.1's base GDS.
+   * - V1
+     - Scan shift entered in mid-root. Every assertion of the RTL is enabled by the internal reset
+       alone, and shift opens every register clock gate, so the units step into states that
+       functional operation never reaches, and the state stays arbitrary until the next reset.
+       At the top level, shift entered 2,292 edges after a sample packet's last beat (40 edges
+       before root slot 0's profile is complete, root count 2) makes the combiner's bin order
+       check fire on shift edge 47, and the simulation stops; 312 of 4,501 entry points do so.
+       In the combiner's unit bench, shift entered after 1,000 lane outputs fires it on the
+       second shift edge.
+     - low
+     - The shift checks patch (``eco/shift_checks``): every assertion is held off from an edge
+       with ``scan_en`` at 1 until the next internal reset, in code that synthesis does not read
+       (specification, Clocking, reset and test). The netlists and layouts are unchanged.
+     - The top-level shift bench (three entry points, then a reset and the locked case ``roots``,
+       checked beat for beat, on the base's and the fix's copies) and the combiner unit bench's
+       three shift runs, each then a reset and a checked run; both stop at the bin order check on
+       the frozen RTL (``make check-shift-checks-fails``). The proofs of the final netlists
+       against the patched copies; sign-off at both grades.

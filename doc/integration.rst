@@ -316,10 +316,11 @@ clock pin pulses in shift and shift leaves the SRAMs as they are. A capture edge
 low clocks exactly the SRAMs whose enable register holds a 1 (specification, Macro clocks).
 Release 2.0 and earlier clocked an SRAM in shift on every edge where its enable register held a
 1, so shift wrote into the SRAMs. In functional operation ``scan_en`` must be 0, and
-``scan_out`` carries no function. The chains are stitched in
-the layout once the clock tree is built: the flops are grouped by the clock net at their clock pin,
-the groups are dealt to the chains from south to north, and each chain runs west to east through
-its groups.
+``scan_out`` carries no function. In a simulation of the RTL, the block's assertions are not
+checked from an edge with ``scan_en`` at 1 until the next reset, since shift leaves the registers
+in states that functional operation does not reach. The chains are stitched in the layout once
+the clock tree is built: the flops are grouped by the clock net at their clock pin, the groups
+are dealt to the chains from south to north, and each chain runs west to east through its groups.
 
 .. include:: integration_tables.rst
    :start-after: .. BEGIN chains

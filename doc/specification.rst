@@ -818,6 +818,12 @@ gate. The SRAM macros have gates of their own, set out below. At idle the lane, 
 combiner and peak picker clocks are stopped, every SRAM's enable is low and no SRAM clock pin
 toggles.
 
+The RTL's assertions state what holds in the states that functional operation reaches from
+reset. Scan shift steps every unit with its register clock gates open, and the state it leaves
+stays arbitrary until the next reset, so no assertion is checked from an edge with ``scan_en`` at
+1 until the next internal reset. That bookkeeping is simulation code, which synthesis does not
+read.
+
 Macro clocks
 ~~~~~~~~~~~~
 

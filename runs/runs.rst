@@ -496,6 +496,38 @@ paths rest on the typical-only fakeram views, so they are estimates.
      - 0 after repair
      - 0 judged deck markers (59 of 294 windows; 207 over 13 draws), LVS clean; drop 1.61% VDD, 0.99% VSS
      - 13,233 placed, 5,899 macros
+   * - `22_shift_checks <22_shift_checks.rst>`_ (68,178 cells), run 57, make signoff of release 2.1 from an empty build folder on the shift checks' patched RTL, at 1000 ps, SIGNOFF PASS
+     - metal-only ECO on M1 to M5 (the same final DEF as run 47)
+     - +194.0
+     - 0
+     - +12.5
+     - 10 edges (base)
+     - 0 judged deck markers in the run's own draw, LVS clean; drop 1.03% VDD, 1.20% VSS
+     - 13,362 placed, 5,899 macros
+   * - `22_shift_checks <22_shift_checks.rst>`_ (68,178 cells), run 58, the same make signoff, at 833 ps, SIGNOFF PASS
+     - metal-only ECO on M1 to M5 (the same final DEF as run 47)
+     - +27.0
+     - 0
+     - +12.5
+     - 10 edges (base)
+     - 0 judged deck markers in the run's own draw, LVS clean; drop 1.23% VDD, 1.44% VSS
+     - 13,362 placed, 5,899 macros
+   * - `22_shift_checks <22_shift_checks.rst>`_ (68,178 cells), run 59, make signoff of release 3.0 from an empty build folder on the shift checks' patched RTL, at 1000 ps, SIGNOFF PASS
+     - fill, final DEF and GDS (the same DEF as runs 53 to 56)
+     - +194.3
+     - 0
+     - +10.2
+     - 0 after repair
+     - 0 judged deck markers in the run's own draw, LVS clean; drop 1.34% VDD, 0.83% VSS
+     - 13,233 placed, 5,899 macros
+   * - `22_shift_checks <22_shift_checks.rst>`_ (68,178 cells), run 60, the same make signoff, at 833 ps, SIGNOFF PASS
+     - fill, final DEF and GDS (the same DEF as runs 53 to 56)
+     - +27.3
+     - 0
+     - +10.2
+     - 0 after repair
+     - 0 judged deck markers in the run's own draw, LVS clean; drop 1.61% VDD, 0.99% VSS
+     - 13,233 placed, 5,899 macros
 
 Some sign-off runs built no layout. The power runs of release 1.1 are in "Macro power of release
 1.1", and runs 26 to 31, the default mutant draw and the draws with seeds 1 to 5, in "Mutant
