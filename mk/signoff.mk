@@ -211,17 +211,22 @@ report-hold-buffers: $(FINAL_NETLIST)
 	$(PYTHON) scripts/hold_buffers.py $< --lef $(SC_LEFS) --json $(SIGNOFF_OUT)/hold_buffers.json
 
 # Ten worst setup paths at SS in functional mode and ten worst hold paths at FF in each mode,
-# on sign-off's own extraction of the final layout, each with its unit and what limits it.
+# on sign-off's own extraction of the final layout and the constraints as its timer resolved them,
+# each with its unit and what limits it.
 WORST = $(GRADE_OUT)/worst
 WORST_SPEF = $(SIGNOFF_OUT)/$(GRADE)/parasitics
 WORST_RUNS = func_SS_setup func_FF_hold shift_FF_hold
 worst_word = $(word $(2),$(subst _, ,$(1)))
 
+# The session reads the constraints that sign-off's timer resolved for the mode and corner.
+worst_sdc = $(SIGNOFF_OUT)/$(GRADE)/timing/$(call worst_word,$(1),1)/$(call worst_word,$(1),2)/effective.sdc
+
 $(WORST)/%.rpt: private BUILD := $(LAYOUT)
 $(WORST)/%.rpt: $(LAYOUT)/6_1_fill.odb flow/worst_paths.tcl
 	@mkdir -p $(WORST)
+	@test -f $(call worst_sdc,$*) || (echo "no $(call worst_sdc,$*): run signoff-run first"; exit 1)
 	@$(call run_layout_script,flow/worst_paths.tcl,worst_$*,BUILD=$(LAYOUT) PERIOD=$(GRADE_PERIOD) WORST_MODE=$(call worst_word,$*,1) \
-	  WORST_CORNER=$(call worst_word,$*,2) WORST_CHECK=$(call worst_word,$*,3) \
+	  WORST_CORNER=$(call worst_word,$*,2) WORST_CHECK=$(call worst_word,$*,3) WORST_SDC=$(call worst_sdc,$*) \
 	  WORST_SPEF=$(WORST_SPEF)/$(call worst_word,$*,2).spef WORST_REPORT=$@) \
 	  || (tail -20 $(BUILD)/logs/worst_$*.log; exit 1)
 

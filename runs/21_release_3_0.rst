@@ -194,6 +194,8 @@ arrival, which the constraints choose when they are read. Sign-off chose
 session reads the constraints once before sign-off's wires and once after; which register it
 ends on was not found before the session ended, so the cause stays open and the check a listed
 miss.
+The cause and its fix are in the record "Shift checks" (section Worst paths): the helper picks
+another reference register in the layout tool than in sign-off's timer.
 
 Not run or open
 ---------------

@@ -122,17 +122,45 @@ spacing (release 3.0, 0 places). The proofs of the final netlists against the pa
 (the placed netlist against the copy, then the final netlist against the placed one) ended
 EQUIVALENT for both products.
 
-``report-worst-paths`` failed on release 3.0 at both grades, as in run 55 and listed in the
-README: the session's tables differ from sign-off's by +2.40 to +2.51 ps on the four port paths
-into ``u_ingest/s_axis_tready``, ``u_report/count[2]`` and the report unit's entry gates 8 and
-14.
+``report-worst-paths`` failed on release 3.0 at both grades, as in run 55: the session's tables
+differ from sign-off's by +2.40 to +2.51 ps on the four port paths into
+``u_ingest/s_axis_tready``, ``u_report/count[2]`` and the report unit's entry gates 8 and 14.
+
+Worst paths
+-----------
+
+The four port paths differ by the clock arrival at the reference register of the port budgets.
+A probe of the project's session (the worst-path script with ``at_mean_arrival`` and the
+expanded clock path printed) showed that sign-off's SDC helper, run in the layout tool on
+sign-off's own extraction, picks ``u_canceller/term_count[7]$_SDFFE_PP0P_/CLK`` (264.26 ps at SS),
+while sign-off's timer picked ``u_peak/candidate_above_near[3]$_DFF_P_/CLK`` (266.67 ps; its
+effective constraints name it). The session therefore now reads the constraints as sign-off's
+timer resolved them for the mode and corner (its ``effective.sdc``, in ns), after the wires.
+Run again on the layouts and extractions of runs 57 to 60, ``report-worst-paths`` passed at both
+grades of both products:
+
+.. code-block:: text
+
+   release 3.0, 1.0 GHz, func SS setup     sign-off (ps)  session (ps)  difference
+     u_ingest/s_axis_tready$_SDFF_PP0_           194.30        194.36       +0.06
+     u_canceller/g_user[0].sum_re[0][25]         204.20        204.13       -0.07
+     u_report/count[2]$_SDFF_PP0_                204.50        204.67       +0.17
+     u_report/g_entry[14].u_gate.u_icg           204.90        204.98       +0.08
+     u_report/g_entry[8].u_gate.u_icg            205.20        205.27       +0.07
+   release 3.0, func and shift FF hold: +0.21 to +0.71 ps (u_banks/u_set_a_1.u_ram, 10.91 ps)
+   release 3.0, 1.2 GHz: the same differences (27.30 against 27.36 ps on s_axis_tready)
+   release 2.1, both grades: -0.11 to +0.05 ps (setup), -0.03 to +0.04 ps (hold)
+
+The hand-off views' port timing is still written in the layout tool from the project's
+constraints, so it rests on the layout tool's pick.
 
 CI
 --
 
 ``.ci/run`` on commit 652db2c in a fresh clone with no HOME (``MAKEFLAGS=THREADS=4``, beside
 run 57) passed all 11 steps in about 20 minutes, and on commit 839923d, which adds the top-level
-shift bench, all 12 steps in about 30 minutes (beside runs 59 and 60). Its function step (sign-off's design, bench,
+shift bench, all 12 steps in about 30 minutes (beside runs 59 and 60). Its function step
+(sign-off's design, bench,
 coverage and mutants on the fix's patched copy, with the second bench) gave 99.56% of lines and
 99.51% of branches, and 27 of 30 and 20 of 20 mutants caught; the lock was not applicable in the
 clone's location.
